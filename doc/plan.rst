@@ -1,0 +1,439 @@
+Pattie-NDC plan
+===============
+
+Pattie-NDC is the neural-material decode staging cache of a shader cluster.
+It takes hit records from the traversal unit, fetches the latent features of
+each hit from a small texture cache, blends them bilinearly and runs a
+16-16-8 int8 decoder selected by the hit's material set. Results leave in
+acceptance order. The block is one flat level, ``pattie_ndc``, in ASAP7 at
+943 ps, with eleven SRAM macros and about 50,000 placed cells. The ports and
+registers are specified in the Pattie-NDC interface note. This note gives the
+arithmetic, the structure, the floorplan and the clocking.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock
+     - 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - register-port clock
+     - 5.0 ns, asynchronous to the core
+   * - modes
+     - ``func``; ``shift`` with both clocks at 10 ns
+   * - uncertainty
+     - setup 28 ps, hold 8 ps
+   * - port budgets (outside delay)
+     - hit 380 ps, result 425 ps, request 470 ps, fill 510 ps, register port
+       2.0 ns, scan 30% of the period
+   * - throughput
+     - one hit every 12 cycles with every tap hitting (32 MACs); one every 32
+       cycles with every tap missing on eight distinct tiles
+   * - latency
+     - at most 36 cycles from acceptance to result, without contention
+   * - threshold mix
+     - LVT primary, SLVT at most 32% of instances
+   * - starting utilization
+     - 54%
+   * - routing
+     - signals on M1 to M7, M8 and M9 supply only
+   * - static IR drop
+     - 2.4% of 0.63 V at the power-virus power (3% at 1.25 times it)
+
+Arithmetic
+----------
+
+Taps, tiles and sets
+~~~~~~~~~~~~~~~~~~~~
+
+For each grid the integer texel is ``iu = u >> 2`` and the fraction is
+``fu = u[1:0]`` (likewise ``iv``, ``fv``). The four taps are ``t00`` at
+(iu, iv), ``t10`` at (iu+1, iv), ``t01`` at (iu, iv+1) and ``t11`` at
+(iu+1, iv+1), each coordinate modulo the grid size (2048 fine, 512 coarse).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fine grid
+     - coarse grid
+   * - tile
+     - ``tile_u = iu[10:2]`` (9 bits)
+     - ``tile_u = iu[8:2]`` (7 bits)
+   * - set
+     - ``{tile_v[1:0], tile_u[1:0]}``
+     - ``{tile_v[1:0], tile_u[1:0]}``
+   * - tag
+     - ``{m, tile_v[8:2], tile_u[8:2]}``, 16 bits
+     - ``{m, tile_v[6:2], tile_u[6:2]}``, 12 bits
+   * - bank
+     - ``{iv[0], iu[0]}``, banks 0 to 3
+     - ``4 + {iv[0], iu[0]}``, banks 4 to 7
+   * - bank word
+     - ``{set, way, quad}``, ``quad = {iv[1], iu[1]}``
+     - the same
+
+A footprint spans one, two or four tiles: a second tile in u only when
+``iu[1:0] = 3``, in v only when ``iv[1:0] = 3``. Its tiles differ by one in
+``tile_u`` or ``tile_v``, so they fall in different sets, also at the grid
+edge (tile 511 and tile 0 differ in their low bits). Taps that share a set
+share a tile. The four taps of a grid always fall in four different banks,
+one each, so a grid is read in one cycle.
+
+Blend
+~~~~~
+
+For each grid and feature ``f``::
+
+    s = (4-fu)(4-fv) t00[f] + fu(4-fv) t10[f] + (4-fu)fv t01[f] + fu fv t11[f]
+    x[f] = (s + 8) >>> 4
+
+with signed taps and an arithmetic shift, so the result rounds half up and
+lies in -128..127. The 16-feature vector is ``x[0..7]`` from the fine grid and
+``x[8..15]`` from the coarse grid.
+
+Decoder
+~~~~~~~
+
+With ``W1`` (16 x 16) and ``W2`` (8 x 16) int8 weights of material ``m`` and
+its shifts ``s1``, ``s2`` (0 to 15)::
+
+    a[j] = sum over i of W1[j][i] x[i]             j = 0..15, 20-bit signed
+    h[j] = min(127, max(0, a[j]) >> s1)
+    b[k] = sum over j of W2[k][j] h[j]             k = 0..7
+    y[k] = min(127, max(-128, b[k] >>> s2))
+
+The shifts truncate towards minus infinity. There are no biases. Parameter
+``k`` of the result is ``y[k]``.
+
+Store word ``16m + c`` holds, in byte ``n`` (bits ``8n+7:8n``):
+
+- for ``c`` = 0 to 7: ``W1[n][2c]`` for ``n`` < 16 and ``W1[n-16][2c+1]``
+  for ``n`` >= 16, so a word is two input columns of layer 1;
+- for ``c`` = 8 to 11, with ``d = c - 8`` and ``n = 8p + k``:
+  ``W2[k][4d+p]``, four input columns of layer 2.
+
+Words ``16m+12`` to ``16m+15`` are unused.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. Instance names are fixed because the
+floorplan finds the macros through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - content
+   * - ``u_coord_tag``
+     - ``coord_tag``
+     - hit port, slot counter, lookup source select, taps, tiles, tags,
+       the two ``tag_array`` instances and the one-cycle compare
+   * - ``u_miss_unit``
+     - ``miss_unit``
+     - allocate stage, line state (pending, pins, LRU), 24-entry request
+       table, request port, fill sequencer, slot state, retry and issue
+   * - ``u_latent_cache``
+     - ``latent_cache``
+     - eight ``sram_bank`` (``g_bank[0..7].u_bank``), bank address select,
+       four-beat fill buffer, registered read data
+   * - ``u_record_buf``
+     - ``record_buf``
+     - ``sram_2p`` (``u_store``) holding each hit record at its slot
+   * - ``u_interp``
+     - ``interp``
+     - blend, one grid per cycle
+   * - ``u_mac_array``
+     - ``mac_array``
+     - feature queue, decoder (parameter ``MACS``), ``sram_weight``
+       (``u_weight``), requantization
+   * - ``u_rob``
+     - ``rob``
+     - ``sram_2p`` (``u_store``), done vector, retirement, result port
+   * - ``u_reg_port``
+     - ``reg_port``
+     - ``clk_reg`` side of the register handshake
+   * - ``u_reg_file``
+     - ``reg_file``
+     - core side: registers, staging word, store access
+   * - ``u_rst_core``, ``u_rst_reg``
+     - ``reset_sync``
+     - reset synchronizers
+   * -
+     - ``clock_gate``, ``sync_bit``, ``sram_bank``, ``sram_2p``,
+       ``sram_weight``
+     - wrappers of the ICG cell, the two-flop synchronizer and the macros
+
+Inside each SRAM wrapper the macro is ``u_macro`` and its clock comes from a
+``clock_gate`` enabled by the access, with ``scan_en`` as test enable. The
+kit's Liberty charges 1.345 pJ for every clock edge of a macro, so an
+ungated bank would burn 1.4 mW at 1.06 GHz while idle.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+Every signal below is driven from a register unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``tap_valid``, ``tap_grid``, ``tap_slot[6:0]``, ``tap_material[1:0]``,
+       ``tap_frac[3:0]``, ``tap_data[255:0]``
+     - ``u_latent_cache`` to ``u_interp``
+     - read data of one grid of one hit: taps ``t00``, ``t10``, ``t01``,
+       ``t11`` from bit 0 up, fractions ``{fv, fu}``; the fine grid of a hit
+       comes before its coarse grid, and no other hit's grid comes between
+   * - ``feat_valid``, ``feat_slot[6:0]``, ``feat_material[1:0]``,
+       ``feat_x[127:0]``
+     - ``u_interp`` to ``u_mac_array``
+     - the 16-feature vector, ``x[0]`` in the low byte
+   * - ``blend_credit``
+     - ``u_mac_array`` to ``u_miss_unit``
+     - one pulse for each freed entry of the two-entry feature queue; the
+       front end starts with two credits after reset and spends one when it
+       starts a hit's bank reads
+   * - ``dec_valid``, ``dec_slot[6:0]``, ``dec_params[63:0]``
+     - ``u_mac_array`` to ``u_rob``
+     - decoded parameters of one hit
+   * - ``retire``
+     - ``u_rob`` to ``u_coord_tag``
+     - a result transferred; the slot is free
+   * - ``ret_rd_en``, ``ret_rd_slot[6:0]``; ``ret_rd_data[15:0]``
+     - ``u_rob`` to ``u_record_buf``; back, one cycle later
+     - tag and material of the head (``{m, tag}``); this read always wins
+   * - ``cfg_enable``, ``cfg_invalidate``, ``cfg_base[383:0]``
+     - ``u_reg_file`` to the front end
+     - enable, invalidate pulse, base ``2m+g`` in bits ``48(2m+g)+47:48(2m+g)``
+   * - ``cfg_shift[31:0]``
+     - ``u_reg_file`` to ``u_mac_array``
+     - ``SHIFT[m]`` in bits ``8m+7:8m``
+   * - ``stat_inflight[7:0]``, ``stat_entries[4:0]``, ``fill_error``
+     - front end to ``u_reg_file``
+     - status; ``fill_error`` is a pulse
+   * - ``wst_req``, ``wst_we``, ``wst_word[5:0]``, ``wst_wdata[255:0]``;
+       ``wst_done``, ``wst_rdata[255:0]``
+     - ``u_reg_file`` to ``u_mac_array``; back
+     - a store access from the register port, held until ``wst_done``
+
+Pipeline
+--------
+
+A lone hit whose taps all hit goes through these stages. Cycle 0 ends with
+the edge that takes the hit from the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - stage
+     - unit
+   * - 1
+     - accept: record written, slot given
+     - ``coord_tag``, ``record_buf``
+   * - 2
+     - taps, tiles, sets and tags
+     - ``coord_tag``
+   * - 3
+     - tag read, compare and way select for all eight taps
+     - ``coord_tag``
+   * - 4
+     - allocate and pin
+     - ``miss_unit``
+   * - 5 to 7
+     - bank reads, fine then coarse, registered read data
+     - ``latent_cache``
+   * - 8 to 9
+     - blend, one grid a cycle
+     - ``interp``
+   * - 10
+     - transfer to the south arm
+     - ``mac_array``
+   * - 11 to 20
+     - layer 1: eight store words, multiply, accumulate
+     - ``mac_array``
+   * - 21 to 26
+     - layer 2: four store words, multiply, accumulate
+     - ``mac_array``
+   * - 27 to 28
+     - requantize and write ``rob``
+     - ``mac_array``, ``rob``
+   * - 29 to 31
+     - retire: read ``rob`` and ``record_buf``, result register
+     - ``rob``
+
+That gives 31 cycles against the limit of 36. The five cycles left cover a
+slower decoder schedule. A hit that waited for a fill adds a ready select, a
+record read and a second lookup.
+
+Miss handling
+-------------
+
+Line state
+~~~~~~~~~~
+
+Each grid has 16 sets of 4 ways. A line holds a tag, ``valid``,
+``pending`` (allocated, fill not complete) with the request entry it waits
+for, an 8-bit pin count and its LRU age. A lookup classes each tap as a hit
+(tag equal, valid), a pending hit (tag equal, pending) or a miss.
+
+Allocate stage
+~~~~~~~~~~~~~~
+
+The allocate stage acts on a lookup one cycle old, so it first corrects the
+lookup with what changed in between:
+
+- a hit on a way that the previous allocate took as a victim becomes a miss;
+- a miss on a tile that the previous allocate took becomes a pending hit on
+  that line;
+- a pending hit whose line completes in this or the previous cycle becomes a
+  hit.
+
+These corrections close review finding R3 without putting the victim choice
+behind the compare in one cycle. The plan had asked instead to exclude from
+the victim choice every way that the lookup stage hits in the same cycle;
+both keep a hit from reading a line that was taken from it, and ours keeps
+the one-cycle compare path short.
+
+Then each distinct missing tile needs a victim way in its set, the least
+recently used among ways that are neither pinned nor pending, and a free
+request entry. Free entries are counted as of the previous cycle. A hit takes
+all its victims and entries at once, or none, in which case it is marked for
+retry and holds nothing. Otherwise every distinct line that the hit uses is
+pinned (once per hit), the new lines turn pending with their entries, and
+the hit waits for every entry it allocated or joined.
+
+Slot state
+~~~~~~~~~~
+
+Each of the 128 slots has a wait vector over the 24 entries, a retry flag
+and a ready flag.
+
+- A first lookup whose eight taps all hit goes straight to the two-entry
+  issue queue with its ways. If the queue is full it is marked ready instead.
+- A hit that waits is marked ready when its wait vector is empty. The oldest
+  ready hit (by age from the oldest slot in flight) is looked up again, with
+  its record read from ``record_buf``, and its lines are already pinned, so
+  every tap hits and it enters the issue queue.
+- Each completed tile and each pin count that falls to zero sets a retry
+  request. While it is set, the oldest hit marked for retry is looked up
+  again and allocates as at its first lookup. Review finding R1 is the case
+  that needs the pin-release trigger.
+- The lookup stage takes, in order: a ready hit, a retry, a new hit. While a
+  retry request is set, no new hit is accepted.
+
+Requests and fills
+~~~~~~~~~~~~~~~~~~
+
+The request table is a 24-entry queue in allocation order. Requests leave in
+that order. Fills return in that order, so each beat belongs to the oldest
+entry that has been sent and not yet filled. A beat goes into a four-entry
+fill buffer and is written into the four banks of its grid at
+``{set, way, quad}`` in the first cycle in which no bank read uses that grid.
+A tile completes when its fourth beat is written into the banks, not when
+the beat is taken from the port: only then does the line turn valid, its
+entry free, its waiting hits see the entry done, and the completion
+correction above apply.
+
+Issue
+~~~~~
+
+The head of the issue queue starts when the front end holds a blend credit.
+It reads the fine grid in one cycle and the coarse grid in a later one, each
+in a cycle in which a bank read is free; reads go before buffered fills. A
+grid's read releases the pins of that grid's lines.
+
+Decoder schedule
+~~~~~~~~~~~~~~~~
+
+The store gives one 256-bit word a cycle. With 32 MACs a hit needs twelve
+words: layer 1 takes eight (two input columns of 16 each), layer 2 four (four
+columns of eight). Layer 1 of one hit and layer 2 of the previous one share
+the store, one word a cycle, so a sustained stream decodes a hit every 12
+cycles. A register access to the store takes the next store cycle and holds
+the decoder for that cycle, so a weight reload never waits for a gap between
+hits (review finding R7). With ``MACS = 24`` a cycle does one layer-1 column
+(16 products) and one layer-2 column (8 products), 16 cycles a hit.
+
+Size and margins
+----------------
+
+- Throughput: 12 store words a hit at one a cycle gives 12 cycles. 40 MACs
+  would need 320 bits of weights a cycle from a 256-bit store.
+- All taps missing on eight distinct tiles: 32 beats a hit at one a cycle.
+  A hit takes its eight entries at once, so 24 entries keep three hits in
+  flight and cover a fill latency of about 55 cycles at full rate; the
+  testbench's fill source answers 40 cycles after a request. Sixteen entries
+  would give 37 to 38 cycles a hit (review finding R2).
+- One-cycle compare: clock to Q, set-index fan-out to 16 sets, a 16:1 mux of
+  four ways, a 16-bit compare and the way select, about 350 ps at SS against
+  943 ps less 28 ps of uncertainty and 5% derate. Miss handling stays out of
+  that cycle.
+- Ports: every valid, ready and data bit is registered at the port, so the
+  internal share of each budget is one wire and a buffer.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs everything but the register-port side, which runs on
+``clk_reg``. The register port crosses with a four-phase handshake: the
+address, write flag and write data are held in ``clk_reg`` registers while
+the request flag crosses through a ``sync_bit``; the read data is held in a
+core register while the acknowledge flag crosses back. Each reset is
+synchronized in its own domain by ``reset_sync`` (two flip-flops), and every
+register resets synchronously, because ASAP7 scan flip-flops have no reset
+pin. Reset effects and minimum lengths are in the interface note.
+
+Test
+----
+
+Full scan in 16 chains of near-equal length. The ``clk_reg`` flip-flops sit
+behind a lockup latch, so the two clocks never meet unlocked in a chain, and
+no chain ends on a synchronizer's first stage. Clock gates are ICG cells with
+``scan_en`` as test enable. In ``shift`` both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The bounding box is 3 wide by 2 high. The L1 tag pipeline takes its
+north-east quarter, and our outline is the remaining L, drawn as a six-point
+polygon die.
+
+- West arm, full height: ``miss_unit`` along the north edge with the request
+  and fill pins; below it the eight banks as one block across the middle of
+  the arm, two stacked banks a column, columns facing in pairs with their
+  pins inward, so fill data drops in from the north and 512 bits of read data
+  meet in the channels where ``interp`` sits; ``coord_tag`` and
+  ``record_buf`` by the hit pins on the west edge.
+- Inner corner: the 128-bit feature vector is registered at both ends of its
+  run into the south arm.
+- South arm: ``mac_array`` with ``sram_weight``, its pin edge facing the
+  array so that the 256-bit word fans out locally; ``reg_file`` and the
+  register-port pins on the south edge beside it.
+- West arm, south end: ``rob`` by the result pins.
+- Macros keep a 5 um halo and sit flush with rows, so no row beside them is
+  shorter than 14 um. The notch edges carry no pins.
+
+Power
+-----
+
+Rails on M1 and M2, light straps on M5 to M7 and a mesh on M8 and M9 under
+the bumps. The bumps lie on one 50 um lattice shared by both supplies, with
+VDD and VSS alternating in a checkerboard, so each supply has a bump every
+50 um along the diagonals and about one bump per 5,000 um2 of the L. Each
+bump is a 16 um pad, kept only where the pad lies wholly over the L, and the
+lattice is anchored with the outline so that no pad crosses a notch edge.
+The IR analysis feeds each net only at its own pads, on M9.
+
+The drop limit is 3% of 0.63 V at 1.25 times the power-virus power, which is
+2.4% (15.1 mV) at the virus's own power, since static drop scales with
+current. Power is taken at the SS corner with the macros at 2.0 mW a bank,
+3.5 mW for the weight store and 1.5 mW a two-port buffer on top of their
+Liberty power. These SRAM figures rest on abstract models and are estimates.
