@@ -216,6 +216,12 @@ The block never raises ``reg_ack`` unless ``reg_req`` is high, and a raised
      - 0
      - bit 0 ``fill``: a fill beat with no request outstanding; bit 1
        ``refused``: an invalidate or base write that was refused
+   * - 0x803
+     - ``CONFIG``
+     - R
+     -
+     - bits 7:0 the decoder's multiply-accumulate count (32, or 24 in the
+       smaller build)
    * - 0x804 + m
      - ``SHIFT[m]``
      - R/W
