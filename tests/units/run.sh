@@ -1,0 +1,41 @@
+#!/bin/bash
+# Runs the unit testbenches of the back-end units in Verilator.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${UNIT_BUILD:-$root/build/units}
+threads=${UNIT_THREADS:-2}
+mkdir -p "$out"
+cd "$root"
+
+macro_models="tb/macros/fakeram7_64x256.sv tb/macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv"
+passed=0
+failed=0
+
+run_bench() {
+  local name=$1 top=$2 files=$3
+  shift 3
+  local dir=$out/$name
+  rm -rf "$dir"
+  if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ns/1ps --top-module "$top" --Mdir "$dir" -o sim "$@" $files $macro_models \
+      > "$dir.build.log" 2>&1; then
+    echo "FAIL $name: build, see $dir.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  "$dir/sim" > "$dir.log" 2>&1
+  if [ "$(grep -v '^- ' "$dir.log" | tail -1)" = "BENCH PASS" ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: see $dir.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# UNITS
+run_bench mac_array_32 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv"
+run_bench mac_array_24 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv" -GMACS=24
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
