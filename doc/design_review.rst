@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by
+readers who had no part in it, and the protocol models were run on the miss
+handling rules before the miss unit was written. Each row gives the failing
+case in short, its severity, the fix now in the specification (or the reason
+for none) and the test or run that covers it. Bench runs are the
+``+test=NAME`` runs of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four hits pin the four ways of fine set 0 while they wait for the
+       decoder. A fifth hit needs a fifth tile of set 0, finds no victim and
+       is marked for retry. No request is outstanding, so no tile completes,
+       the retry never runs and ``hit_ready`` stays low once the reorder
+       buffer fills.
+     - serious
+     - A pin count that falls to zero also sets the retry request (plan,
+       Miss handling).
+     - ``hazards`` (the exact traffic); pipeline model
+   * - R2
+     - With 16 request entries and a fill latency of 40 cycles, the third
+       all-miss hit can allocate only after the first hit's eighth tile
+       completes: 37 to 38 cycles a hit against 32.
+     - serious
+     - 24 entries, three all-miss hits in flight.
+     - ``allmiss``, figure ``miss_interval_cycles`` held to 32 by the limits
+   * - R3
+     - The allocate stage acts on a lookup one cycle old. Hit A takes way 3
+       of set s as a victim while hit B, one stage behind, hits the old tile
+       in way 3. In a second case a tile completes in the cycle in which
+       hit C sees it pending, and C allocates a second copy.
+     - serious
+     - The allocate stage corrects the lookup: a hit on the previous
+       victim becomes a miss, a miss on a tile just allocated becomes a
+       join, a pending hit on a line completing now or in the previous
+       cycle becomes a hit (plan, Allocate stage). This replaces the plan's
+       exclusion of same-cycle hits from the victim choice, which would put
+       the victim choice behind the one-cycle compare.
+     - ``hazards`` (back-to-back hits in one set, completion in the cycle
+       of a lookup); pipeline model; RTL assertion that no set holds one
+       tag twice
+   * - R4
+     - If every hit were looked up a second time, a lone hit would take 34
+       to 35 cycles against 36.
+     - minor
+     - A hit whose eight taps all hit at the first lookup keeps its ways
+       and goes straight to the issue queue. Counted at 31 cycles.
+     - ``latency``, figure ``hit_latency_cycles`` held to 36 by the limits
+   * - R5
+     - After a core reset alone, a hit is accepted in the first cycle,
+       misses and requests base 0 with shift 0, before the host can
+       reprogram.
+     - serious
+     - ``CTRL.enable``, cleared by the core reset, holds ``hit_ready`` low
+       until the host sets it.
+     - ``reset_core``: no hit accepted before enable, first hit after it
+       exact
+   * - R6
+     - A core reset during a weight load clears the staging word, so
+       slice 7 commits zeros, or a replayed slice 7 lands on a cleared
+       staging word.
+     - serious
+     - The staging word, its pending commit and the read-data register
+       have no reset, and slice 7 is acknowledged only after the store
+       write, so a replay rewrites the same word.
+     - ``reset_core`` and ``reset_both``: the reset placed in each cycle of
+       a weight-word load, with a read-back
+   * - R7
+     - Under a sustained all-hit stream no gap between two hits' decodes
+       ever comes, so a commit that waits for one never runs; committing
+       at a period boundary mixes words within one hit.
+     - serious
+     - A commit takes the next store cycle and holds the decoder for that
+       cycle. A material is reloaded only while none of its hits is in
+       flight, otherwise the mix is undefined (interface, Weight store).
+     - ``regport``: one material reloaded under traffic of the others,
+       their results checked exactly, nothing hangs
+   * - R8
+     - A handshake in the cycle in which a reset falls: the sender sees a
+       transfer that the block then loses.
+     - minor
+     - The interface gives each reset's effect in clock edges, and which
+       handshakes count (interface, Resets).
+     - ``reset_core``, ``reset_reg``, ``reset_both`` with the reset in each
+       phase of a transfer
+   * - R9
+     - The north half of the west arm cannot hold the banks, the record
+       buffer and the front-end cells (about 130% with halos).
+     - serious
+     - The west arm is used at full height: miss unit on the north edge,
+       bank block across the middle, front end and reorder buffer by their
+       pins (plan, Floorplan).
+     - first floorplan and placement, utilization by region
+   * - R10
+     - Pads centred at y = 75 um cross the notch edge at 80 um and drop, and
+       the bank block runs at 3 to 4 W/mm2 with the macros' clock power.
+     - serious, estimate
+     - The bump lattice is anchored with the outline so that no pad
+       crosses a notch edge. Each macro's clock is gated with its access.
+       The banks are spread as in R9.
+     - drop by region and the IR analysis of the power virus in the first
+       full pass
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A material's base address changes after its tiles were cached.
+       The tag holds no base, so the next hit on the old tile hits and
+       decodes stale features with no error. A texture rewritten in place
+       does the same.
+     - serious
+     - ``CTRL.invalidate`` clears every tag valid bit. It and every
+       ``BASE`` write are carried out only while the block is idle, and
+       refused with ``ERROR.refused`` otherwise. Software writes it after
+       any base or texture change (interface, Configuration rules).
+     - ``regport``: base change with a rewritten texture, invalidate, fresh
+       results checked; refused writes while busy
+   * - S2
+     - Reads can hold fill beats in the fill buffer. The fourth beat of
+       tile T is taken from the port and T is marked valid while its last
+       quad still waits, so a hit that sees T complete reads a texel of the
+       evicted tile.
+     - serious
+     - A tile completes when its fourth beat is written into the banks.
+       Only then does the line turn valid, the entry free and the
+       completion correction apply (plan, Requests and fills).
+     - ``hazards``: a read stream holding beats in the buffer while hits
+       look up the completing tile; pipeline model
+   * - S3
+     - Each supply had its own 50 um bump lattice, so the IR analysis was
+       fed at about twice the bumps that a 50 um pitch allows.
+     - serious
+     - One 50 um lattice for both supplies, VDD and VSS alternating in a
+       checkerboard; the IR analysis is fed only at those pads (plan,
+       Power).
+     - IR analysis of the power virus with the checkerboard pad list
