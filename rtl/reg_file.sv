@@ -25,4 +25,207 @@ module reg_file #(
   input  logic [255:0] wst_rdata
 );
 
+  // REQUEST
+
+  logic request;
+
+  sync_bit u_req_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (port_req),
+    .q     (request)
+  );
+
+  // The command registers of reg_port hold still while the request is seen
+  // high, so they are decoded here without a copy.
+
+  logic       start;
+  logic       is_weight;
+  logic [2:0] slice;
+  logic       is_ctrl;
+  logic       is_status;
+  logic       is_error;
+  logic       is_config;
+  logic       is_shift;
+  logic       is_base;
+  logic       idle;
+  logic       store_access;
+
+  assign start = request & ~core_ack & ~wst_req;
+  assign is_weight = (port_addr[11:9] == 3'd0);
+  assign slice = port_addr[2:0];
+  assign is_ctrl = (port_addr == 12'h800);
+  assign is_status = (port_addr == 12'h801);
+  assign is_error = (port_addr == 12'h802);
+  assign is_config = (port_addr == 12'h803);
+  assign is_shift = (port_addr[11:2] == 10'h201);
+  assign is_base = (port_addr[11:4] == 8'h81);
+  assign idle = ~cfg_enable & (stat_inflight == 8'd0);
+  assign store_access = is_weight & (~port_we | (slice == 3'd7));
+
+  // HANDSHAKE
+  // A slice-7 write or a weight read holds its acknowledge until the store
+  // answers, so the host sees it only after the store write.
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_ack <= 1'b0;
+      wst_req <= 1'b0;
+    end else begin
+      if (start & ~store_access) begin
+        core_ack <= 1'b1;
+      end
+      if (start & store_access) begin
+        wst_req <= 1'b1;
+      end
+      if (wst_req & wst_done) begin
+        wst_req <= 1'b0;
+        core_ack <= 1'b1;
+      end
+      if (core_ack & ~request) begin
+        core_ack <= 1'b0;
+      end
+    end
+  end
+
+  // STAGING WORD
+  // The staging word and the store command have no reset. A core reset in
+  // mid-access replays the access, which then rewrites the same word.
+
+  logic [31:0] staging [8];
+
+  always_ff @(posedge clk) begin
+    if (start & is_weight & port_we) begin
+      staging[slice] <= port_wdata;
+    end
+    if (start & store_access) begin
+      wst_we <= port_we;
+      wst_word <= port_addr[8:3];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      wst_wdata[32*s +: 32] = staging[s];
+    end
+  end
+
+  // CONTROL REGISTERS
+
+  logic       write;
+  logic       fill_seen;
+  logic       refused;
+  logic [7:0] shift [4];
+  logic [47:0] base [8];
+
+  assign write = start & port_we;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_enable <= 1'b0;
+      cfg_invalidate <= 1'b0;
+      fill_seen <= 1'b0;
+      refused <= 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        shift[m] <= 8'd0;
+      end
+      for (int b = 0; b < 8; b++) begin
+        base[b] <= 48'd0;
+      end
+    end else begin
+      cfg_invalidate <= 1'b0;
+      if (write & is_ctrl) begin
+        cfg_enable <= port_wdata[0];
+        if (port_wdata[1]) begin
+          if (idle) begin
+            cfg_invalidate <= 1'b1;
+          end else begin
+            refused <= 1'b1;
+          end
+        end
+      end
+      if (write & is_error) begin
+        if (port_wdata[0]) begin
+          fill_seen <= 1'b0;
+        end
+        if (port_wdata[1]) begin
+          refused <= 1'b0;
+        end
+      end
+      // A fill error in the cycle of a clear is kept.
+      if (fill_error) begin
+        fill_seen <= 1'b1;
+      end
+      if (write & is_shift) begin
+        shift[port_addr[1:0]] <= port_wdata[7:0];
+      end
+      if (write & is_base) begin
+        if (!idle) begin
+          refused <= 1'b1;
+        end else if (port_addr[0]) begin
+          base[port_addr[3:1]][47:32] <= port_wdata[15:0];
+        end else begin
+          base[port_addr[3:1]][31:0] <= port_wdata;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      cfg_shift[8*m +: 8] = shift[m];
+    end
+    for (int b = 0; b < 8; b++) begin
+      cfg_base[48*b +: 48] = base[b];
+    end
+  end
+
+  // READ DATA
+
+  logic [31:0] register_value;
+
+  always_comb begin
+    register_value = 32'd0;
+    if (is_ctrl) begin
+      register_value = {31'd0, cfg_enable};
+    end
+    if (is_status) begin
+      register_value = {19'd0, stat_entries, stat_inflight};
+    end
+    if (is_error) begin
+      register_value = {30'd0, refused, fill_seen};
+    end
+    if (is_config) begin
+      register_value = 32'(MACS);
+    end
+    if (is_shift) begin
+      register_value = {24'd0, shift[port_addr[1:0]]};
+    end
+    if (is_base) begin
+      if (port_addr[0]) begin
+        register_value = {16'd0, base[port_addr[3:1]][47:32]};
+      end else begin
+        register_value = base[port_addr[3:1]][31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start & ~port_we & ~is_weight) begin
+      core_rdata <= register_value;
+    end
+    if (wst_req & wst_done & ~wst_we) begin
+      core_rdata <= wst_rdata[32*slice +: 32];
+    end
+  end
+
+  // ASSERTIONS
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(wst_done && !wst_req))
+        else $error("reg_file: store answer without a request");
+    end
+  end
+
 endmodule

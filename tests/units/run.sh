@@ -36,6 +36,7 @@ run_bench() {
 # UNITS
 run_bench interp interp_tb "tests/units/interp_tb.sv rtl/interp.sv"
 run_bench rob rob_tb "tests/units/rob_tb.sv rtl/rob.sv rtl/sram_2p.sv rtl/clock_gate.sv"
+run_bench reg_port reg_port_tb "tests/units/reg_port_tb.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sync_bit.sv rtl/reset_sync.sv"
 run_bench mac_array_32 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv"
 run_bench mac_array_24 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv" -GMACS=24
 
