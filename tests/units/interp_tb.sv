@@ -1,4 +1,5 @@
 // Unit testbench of the blend against the exact bilinear formula.
+`timescale 1ns/1ps
 module interp_tb;
 
   logic         clk = 1'b0;

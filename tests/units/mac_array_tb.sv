@@ -1,4 +1,5 @@
 // Unit testbench of the decoder array against a reference of the decoder arithmetic.
+`timescale 1ns/1ps
 module mac_array_tb #(
   parameter int MACS = 32
 );
@@ -124,7 +125,7 @@ module mac_array_tb #(
   // HITS
 
   always @(posedge clk) begin
-    if (blend_credit) begin
+    if (blend_credit && !reset) begin
       credits <= credits + 1;
     end
   end
@@ -155,6 +156,10 @@ module mac_array_tb #(
   always @(posedge clk) begin
     if (dec_valid) begin
       results <= results + 1;
+      if (dec_slot == 7'd111 || dec_slot == 7'd112) begin
+        $display("BENCH FAIL slot %0d decoded across the reset", dec_slot);
+        errors <= errors + 1;
+      end
       if (dec_params !== expected[dec_slot]) begin
         $display("BENCH FAIL slot %0d got %h expected %h", dec_slot, dec_params, expected[dec_slot]);
         errors <= errors + 1;
@@ -235,8 +240,23 @@ module mac_array_tb #(
     wait (results == 111);
     repeat (30) @(posedge clk);
 
-    if (results != 111) begin
-      $display("BENCH FAIL %0d results for 111 hits", results);
+    // Reset with two hits in the array: they are dropped, the weights stay.
+    send_hit(111, 2'd0, 0);
+    send_hit(112, 2'd2, 0);
+    repeat (9) @(posedge clk);
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+    credits = 2;
+    for (int n = 113; n < 121; n++) begin
+      send_hit(n, n[1:0], 0);
+    end
+    wait (results == 119);
+    repeat (30) @(posedge clk);
+
+    if (results != 119) begin
+      $display("BENCH FAIL %0d results, expected 111 before the reset and 8 after", results);
       errors++;
     end
     if (credits != 2) begin

@@ -1,4 +1,5 @@
 // Unit testbench of the register port across its two clocks, with resets of each side.
+`timescale 1ns/1ps
 module reg_port_tb;
 
   logic clk_core = 1'b0;

@@ -1,4 +1,5 @@
 // Unit testbench of the reorder buffer: decodes out of order, results in order.
+`timescale 1ns/1ps
 module rob_tb;
 
   logic        clk = 1'b0;
