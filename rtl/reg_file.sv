@@ -36,8 +36,35 @@ module reg_file #(
     .q     (request)
   );
 
-  // The command registers of reg_port hold still while the request is seen
-  // high, so they are decoded here without a copy.
+  // COMMAND
+  // The command is copied once the request is seen, while reg_port holds it
+  // still, so every other register here is enabled from the core side alone.
+
+  logic        capture;
+  logic        command_valid;
+  logic        command_we;
+  logic [11:0] command_addr;
+  logic [31:0] command_wdata;
+
+  assign capture = request & ~core_ack & ~command_valid & ~wst_req;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      command_we <= port_we;
+      command_addr <= port_addr;
+      command_wdata <= port_wdata;
+    end
+  end
+
+  // DECODE
 
   logic       start;
   logic       is_weight;
@@ -51,17 +78,17 @@ module reg_file #(
   logic       idle;
   logic       store_access;
 
-  assign start = request & ~core_ack & ~wst_req;
-  assign is_weight = (port_addr[11:9] == 3'd0);
-  assign slice = port_addr[2:0];
-  assign is_ctrl = (port_addr == 12'h800);
-  assign is_status = (port_addr == 12'h801);
-  assign is_error = (port_addr == 12'h802);
-  assign is_config = (port_addr == 12'h803);
-  assign is_shift = (port_addr[11:2] == 10'h201);
-  assign is_base = (port_addr[11:4] == 8'h81);
+  assign start = command_valid;
+  assign is_weight = (command_addr[11:9] == 3'd0);
+  assign slice = command_addr[2:0];
+  assign is_ctrl = (command_addr == 12'h800);
+  assign is_status = (command_addr == 12'h801);
+  assign is_error = (command_addr == 12'h802);
+  assign is_config = (command_addr == 12'h803);
+  assign is_shift = (command_addr[11:2] == 10'h201);
+  assign is_base = (command_addr[11:4] == 8'h81);
   assign idle = ~cfg_enable & (stat_inflight == 8'd0);
-  assign store_access = is_weight & (~port_we | (slice == 3'd7));
+  assign store_access = is_weight & (~command_we | (slice == 3'd7));
 
   // HANDSHAKE
   // A slice-7 write or a weight read holds its acknowledge until the store
@@ -95,12 +122,12 @@ module reg_file #(
   logic [31:0] staging [8];
 
   always_ff @(posedge clk) begin
-    if (start & is_weight & port_we) begin
-      staging[slice] <= port_wdata;
+    if (start & is_weight & command_we) begin
+      staging[slice] <= command_wdata;
     end
     if (start & store_access) begin
-      wst_we <= port_we;
-      wst_word <= port_addr[8:3];
+      wst_we <= command_we;
+      wst_word <= command_addr[8:3];
     end
   end
 
@@ -118,7 +145,7 @@ module reg_file #(
   logic [7:0] shift [4];
   logic [47:0] base [8];
 
-  assign write = start & port_we;
+  assign write = start & command_we;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -135,8 +162,8 @@ module reg_file #(
     end else begin
       cfg_invalidate <= 1'b0;
       if (write & is_ctrl) begin
-        cfg_enable <= port_wdata[0];
-        if (port_wdata[1]) begin
+        cfg_enable <= command_wdata[0];
+        if (command_wdata[1]) begin
           if (idle) begin
             cfg_invalidate <= 1'b1;
           end else begin
@@ -145,10 +172,10 @@ module reg_file #(
         end
       end
       if (write & is_error) begin
-        if (port_wdata[0]) begin
+        if (command_wdata[0]) begin
           fill_seen <= 1'b0;
         end
-        if (port_wdata[1]) begin
+        if (command_wdata[1]) begin
           refused <= 1'b0;
         end
       end
@@ -157,15 +184,15 @@ module reg_file #(
         fill_seen <= 1'b1;
       end
       if (write & is_shift) begin
-        shift[port_addr[1:0]] <= port_wdata[7:0];
+        shift[command_addr[1:0]] <= command_wdata[7:0];
       end
       if (write & is_base) begin
         if (!idle) begin
           refused <= 1'b1;
-        end else if (port_addr[0]) begin
-          base[port_addr[3:1]][47:32] <= port_wdata[15:0];
+        end else if (command_addr[0]) begin
+          base[command_addr[3:1]][47:32] <= command_wdata[15:0];
         end else begin
-          base[port_addr[3:1]][31:0] <= port_wdata;
+          base[command_addr[3:1]][31:0] <= command_wdata;
         end
       end
     end
@@ -199,19 +226,19 @@ module reg_file #(
       register_value = 32'(MACS);
     end
     if (is_shift) begin
-      register_value = {24'd0, shift[port_addr[1:0]]};
+      register_value = {24'd0, shift[command_addr[1:0]]};
     end
     if (is_base) begin
-      if (port_addr[0]) begin
-        register_value = {16'd0, base[port_addr[3:1]][47:32]};
+      if (command_addr[0]) begin
+        register_value = {16'd0, base[command_addr[3:1]][47:32]};
       end else begin
-        register_value = base[port_addr[3:1]][31:0];
+        register_value = base[command_addr[3:1]][31:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start & ~port_we & ~is_weight) begin
+    if (start & ~command_we & ~is_weight) begin
       core_rdata <= register_value;
     end
     if (wst_req & wst_done & ~wst_we) begin
