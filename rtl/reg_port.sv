@@ -21,9 +21,11 @@ module reg_port (
   logic start;
   logic finish;
 
+  // The acknowledge synchronizer is never reset, so that the acknowledge of
+  // an access abandoned by a reset of this side is seen as soon as it ends.
   sync_bit u_ack_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (core_ack),
     .q     (ack_seen)
   );
