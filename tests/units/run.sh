@@ -2,7 +2,7 @@
 # Runs the unit testbenches of the back-end units in Verilator.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${UNIT_BUILD:-$root/build/units}
+out=${UNIT_BUILD:-$root/build/rtl_back/units}
 threads=${UNIT_THREADS:-2}
 mkdir -p "$out"
 cd "$root"
