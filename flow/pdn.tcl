@@ -1,0 +1,44 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, light straps on M5 to M7, and a dense mesh on M8 and M9 that carries the current from the
+# bumps. VDD and VSS alternate in every strap layer, so each 16 um bump covers straps of both nets.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer $strap_layers {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap_width $layer] \
+    -pitch [dict get $strap_pitch $layer] -offset [expr {[dict get $strap_pitch $layer] / 4}]
+}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default cut arrays between M6 and M7 and between M8 and M9 break the via spacing rules of the deck, so these
+# two connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# The macros take their supply on M4 rails. Upright macros get M5 straps across their rails, joined to the core
+# grid's M6. Macros turned on their side have upright rails, so they get M6 straps, reached by stacked vias
+# from M4 and joined to the core grid's M7.
+define_pdn_grid -name macros_upright -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo $macro_halo \
+  -voltage_domains CORE
+add_pdn_stripe -grid macros_upright -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid macros_upright -layers {M4 M5}
+add_pdn_connect -grid macros_upright -layers {M5 M6}
+
+define_pdn_grid -name macros_turned -macro -cells $macro_masters -orient {R90 R270 MXR90 MYR90} -halo $macro_halo \
+  -voltage_domains CORE
+add_pdn_stripe -grid macros_turned -layer M6 -width 0.288 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid macros_turned -layers {M4 M6}
+add_pdn_connect -grid macros_turned -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

@@ -1,0 +1,53 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
+set corner SS
+set site asap7sc7p5t
+
+# FLOORPLAN
+# The die is a 3:2 box less its north-east quarter. Its size comes from the cell area after the scan swap and the
+# macro area at the starting utilization. The notch corner sits on the 0.432 um x and 2.16 um y grids, which
+# keep sites, rows, M4 and M5 tracks in step, so macros placed on these grids line up with all of them.
+set start_utilization 0.54
+set aspect_width 3
+set aspect_height 2
+set grid_x 0.432
+set grid_y 2.16
+set core_margin 2.16
+# Width and height of the frozen outline in um; empty while the outline follows the netlist.
+set die_size {}
+
+# MACROS
+set macro_halo 5.0
+set min_row_length 14.0
+set bank_channel 24.0
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# POWER GRID
+set rail_width 0.018
+set strap_layers {M5 M6 M7}
+set strap_width {M5 0.12 M6 0.288 M7 0.544}
+set strap_pitch {M5 10.8 M6 10.8 M7 10.8}
+set mesh_width 1.6
+set mesh_pitch 8.0
+set bump_pitch 50.0
+set bump_size 16.0
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains 16
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_fanout 24

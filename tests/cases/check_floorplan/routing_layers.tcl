@@ -1,0 +1,1 @@
+set signal_layers M2-M9
