@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the unit testbenches of the back-end units in Verilator.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD:-$root/build/rtl_back/units}
