@@ -73,7 +73,7 @@ First review
        slice 7 commits zeros, or a replayed slice 7 lands on a cleared
        staging word.
      - serious
-     - The staging word, its pending commit and the read-data register
+     - The staging word, the commit address and the read-data register
        have no reset, and slice 7 is acknowledged only after the store
        write, so a replay rewrites the same word.
      - ``reset_core`` and ``reset_both``: the reset placed in each cycle of

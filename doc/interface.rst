@@ -318,7 +318,9 @@ It clears every core control register: ``CTRL``, ``SHIFT``, ``BASE`` and
 ``ERROR``, every tag valid bit, the request table, the hits in flight and the
 decoder. Requests in flight are dropped, and the fill source must be reset
 with the core. The SRAM contents stay, so weights survive. The weight staging
-word, its pending commit and the core read-data register have no reset.
+word, the commit's word address and the core read-data register have no
+reset. A commit that was requested but not yet written when the reset came
+is dropped, and the replay below writes it.
 
 - Entry: handshakes on edges 1 to 3 after ``rst_core_n`` falls still count
   as transfers. A hit or fill beat taken then is dropped with everything in
@@ -351,5 +353,7 @@ Both resets
 Both may be asserted together or overlapping, in any order. The block is
 ready when both are released and their own exits have passed. No port
 accepts a transfer while the logic behind it is in reset: the register port
-raises no ``reg_ack`` while the core is in reset, and the core ports are
-closed as above.
+acknowledges no access that the core has not finished before its reset,
+and the core ports are closed as above. An access that the core finished just
+before a core reset can still be acknowledged while the reset lasts, because
+its acknowledge was already in the synchronizer.
