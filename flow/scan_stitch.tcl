@@ -70,15 +70,39 @@ foreach inst [$block getInsts] {
   dict set domain $inst $source
 }
 
-# A synchronizer's first stage takes its data from the other clock or from a reset pin. No chain may end on one.
+# A synchronizer's first stage takes its data from the other clock or from a reset pin, through at most a few
+# gates (the synchronizer's own reset). No chain may end on one.
+proc foreign_input {inst clock domain} {
+  set frontier [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} { return 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        if {[dict exists $domain $source]} {
+          if {[dict get $domain $source] ne $clock} { return 1 }
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
 set first_stages {}
 dict for {inst clock} $domain {
-  lassign [net_source [[$inst findITerm D] getNet]] kind source
-  if {($kind eq "port" && [string match rst_* $source]) ||
-      ($kind eq "inst" && [dict exists $domain $source] && [dict get $domain $source] ne $clock)} {
-    dict set first_stages $inst 1
-  }
+  if {[foreign_input $inst $clock $domain]} { dict set first_stages $inst 1 }
 }
+puts "SCAN [dict size $first_stages] flip-flops take data from the other clock or a reset pin"
 
 # ORDER BY LOCATION
 # Flip-flops are read in a serpentine over horizontal bands from north to south, so each chain is a compact run and
@@ -122,11 +146,12 @@ set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
 
-  # Move a first stage off the end of the chain.
-  set end [expr {[llength $members] - 1}]
-  if {[dict exists $first_stages [lindex $members $end]]} {
-    set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
+  # End the chain on the nearest flip-flop that is no first stage.
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set member [lindex $members $index]
+    if {$member ne "lockup" && ![dict exists $first_stages $member]} break
   }
+  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
   # scan_in[chain] through an input buffer
   set port [$block findBTerm "scan_in\[$chain\]"]

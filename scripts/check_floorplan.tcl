@@ -258,17 +258,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   incr chains_found
   lappend lengths $length
-  # A chain may not end on the first stage of a synchronizer, whose data comes from the other clock or a reset pin.
-  set data [[$last findITerm D] getNet]
-  foreach iterm [$data getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set source [$iterm getInst]
-    if {[regexp {^SDF} [[$source getMaster] getName]] && [clock_of $source] ne [clock_of $last]} {
-      lappend chain_errors "chain $chain ends on the synchronizer stage [$last getName]"
+  # A chain may not end on the first stage of a synchronizer, whose data comes from the other clock or a reset pin
+  # through at most a few gates.
+  set frontier [list [[$last findITerm D] getNet]]
+  set own [clock_of $last]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} { lappend chain_errors "chain $chain ends on the reset synchronizer stage [$last getName]" }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        if {[regexp {^SDF} [[$source getMaster] getName]]} {
+          if {[clock_of $source] ne $own} { lappend chain_errors "chain $chain ends on the synchronizer stage [$last getName]" }
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
     }
-  }
-  foreach bterm [$data getBTerms] {
-    if {[string match rst_* [$bterm getName]]} { lappend chain_errors "chain $chain ends on the reset synchronizer stage [$last getName]" }
+    set frontier $next
   }
 }
 set unchained 0
