@@ -27,7 +27,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$mode.hold.rp
 # WORST PATHS BY UNIT
 # Endpoints are grouped by the top-level instance in their name, so each unit's worst path can go to its owner.
 set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
   set end [get_full_name [$path endpoint]]
   set start [get_full_name [$path startpoint]]
   regexp {^(u_\w+)} $end -> unit

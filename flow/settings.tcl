@@ -24,7 +24,7 @@ set die_size {}
 # MACROS
 set macro_halo 5.0
 set min_row_length 14.0
-set bank_channel 24.0
+set bank_channel 25.0
 
 # PINS
 set pin_hor_layer M4
