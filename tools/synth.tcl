@@ -1,4 +1,3 @@
-# gatesyn script.tcl OUT_DIR TOP SDC SOURCE...
 set out_dir [lindex $argv 0]
 set top [lindex $argv 1]
 set sdc [lindex $argv 2]
