@@ -31,7 +31,7 @@ define stage
 	@grep -E '^(FLOORPLAN|SCAN|TIMING|CHECK)' $(BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow clean-flow
+.PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -71,6 +71,11 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(BUILD)/early -j $(THREADS)
 
 ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early
+
+# Landing checks: the sign-off checks of the sources and testbench, then the flow through global placement.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	$(MAKE) ci-flow
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/eq $(BUILD)/early

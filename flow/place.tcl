@@ -25,7 +25,8 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
-# scan_en reaches every flip-flop and clock gate; a fan-out limit for this step makes the repair build its tree.
+# scan_en reaches every flip-flop and clock gate. A fan-out limit for this step makes the repair build a tree for
+# it and for the other wide nets.
 set_max_fanout $scan_fanout [current_design]
 estimate_parasitics -placement
 repair_design

@@ -26,19 +26,17 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 set die [$block getDieArea]
 set width [um [$die xMax]]
 set height [um [$die yMax]]
-set half_width 0
-set half_height 0
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  set top [um [expr {[[$row getBBox] yMax]}]]
-  set right [um [[$row getBBox] xMax]]
-  if {$top > $height / 2 + 1 && $right > $half_width} { set half_width [expr {$right + $core_margin}] }
+# The inner corner of the L is the one point of the die polygon that lies off the bounding box's edges.
+set corner {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} { set corner [list [um $x] [um $y]] }
 }
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
+if {![llength $corner]} {
+  puts "CHECK FAIL outline: the die is no L"
+  exit 1
 }
-set notch_x [expr {round($half_width / $grid_x) * $grid_x}]
-set notch_y [expr {$height / 2}]
+lassign $corner notch_x notch_y
 set ratio [expr {$width / $height}]
 verdict [expr {abs($ratio - double($aspect_width) / $aspect_height) < 0.05}] outline \
   [format "bounding box %.2f x %.2f um (%.3f), notch from (%.2f, %.2f)" $width $height $ratio $notch_x $notch_y]
