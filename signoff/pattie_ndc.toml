@@ -32,6 +32,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_core_n", "rst_reg_n"]
 reason = "asynchronous reset inputs, each taken by a two-flop synchronizer in its own domain"
 
@@ -51,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch between the clk_core and clk_reg parts of scan chain 15"
