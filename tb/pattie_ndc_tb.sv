@@ -1,0 +1,1735 @@
+`timescale 1ns/1ps
+
+module pattie_ndc_tb;
+  import ndc_model_pkg::*;
+
+  // REGISTER MAP
+
+  localparam logic [11:0] CTRL = 12'h800;
+  localparam logic [11:0] STATUS = 12'h801;
+  localparam logic [11:0] ERROR = 12'h802;
+  localparam logic [11:0] CONFIG = 12'h803;
+  localparam logic [11:0] SHIFT0 = 12'h804;
+  localparam logic [11:0] BASE0 = 12'h810;
+
+  // RUN SETTINGS
+
+  real period_ns = 0.943;
+  real reg_period_ns = 5.0;
+  real reg_phase_ns = 1.313;
+  int seed = 1;
+  string test_name = "";
+  int errors = 0;
+  int macs = 0;
+  bit macs_printed = 0;
+  longint cycle = 0;
+
+  // CLOCKS, RESETS AND PORTS
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  logic hit_valid = 1'b0;
+  logic hit_ready;
+  logic [63:0] hit_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [79:0] res_data;
+  logic req_valid;
+  logic req_ready = 1'b0;
+  logic [47:0] req_data;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic [255:0] fill_data = '0;
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  pattie_ndc dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .hit_valid  (hit_valid),
+    .hit_ready  (hit_ready),
+    .hit_data   (hit_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_data  (fill_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // FAILURES
+
+  task automatic fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s (%0.3f ns, core cycle %0d)", message, $realtime, cycle);
+    $error("%s", message);
+    if (errors >= 10)
+      $finish;
+  endtask
+
+  // RANDOM STREAMS
+
+  // Each port has its own stream, so back-pressure on one port leaves the others' sequences alone.
+  localparam int RNG_MAIN = 0;
+  localparam int RNG_HIT = 1;
+  localparam int RNG_RES = 2;
+  localparam int RNG_REQ = 3;
+  localparam int RNG_FILL = 4;
+  logic [63:0] rng_state [5];
+
+  function automatic logic [31:0] random_word(int stream);
+    logic [63:0] s;
+    s = rng_state[stream];
+    s = s ^ (s << 13);
+    s = s ^ (s >> 7);
+    s = s ^ (s << 17);
+    rng_state[stream] = s;
+    return s[63:32];
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    return int'(random_word(stream) % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return random_below(stream, 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random_wide(int stream);
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random_word(stream);
+    return value;
+  endfunction
+
+  // BENCH COPY OF THE REGISTERS
+
+  logic [255:0] store_copy [64];
+  logic [255:0] staging_copy = '0;
+  logic [7:0] shift_copy [4];
+  logic [7:0] shift_plan [4];
+  logic [47:0] base_copy [8];                // index 2m+g
+  logic [47:0] base_plan [8];
+  bit ctrl_enable = 0;
+  bit host_enable = 0;                       // hit_ready may be high
+  bit enable_write_open = 0;
+  int unsigned texture_version = 0;
+  bit shift_moving [4];
+  logic [7:0] shift_before [4];
+  logic [7:0] shift_after [4];
+
+  // SCOREBOARD
+
+  typedef struct packed {
+    logic [63:0] hit;
+    logic [79:0] expected;
+    logic [7:0]  alternate_shift;
+    logic        has_alternate;
+    logic [31:0] accept_cycle;
+  } flight_t;
+
+  flight_t inflight [$];
+  logic [63:0] hit_queue [$];
+  int tile_need [logic [47:0]];
+  int requested [logic [47:0]];
+  longint answered [logic [47:0]];
+  int requests_by_tile [logic [47:0]];
+
+  int accepted_count = 0;
+  int result_count = 0;
+  int request_count = 0;
+  int beat_count = 0;
+  int last_latency = 0;
+  bit record_results = 0;
+  longint result_cycles [$];
+  real result_times [$];
+  logic [13:0] next_tag = 14'd1;
+
+  // TRAFFIC SETTINGS
+
+  int hit_gap_percent = 0;
+  int res_ready_percent = 100;
+  int req_ready_percent = 100;
+  int fill_gap_percent = 0;
+  int fill_latency = 8;
+  int fill_latency_spread = 0;
+  bit res_hold = 0;
+  bit fill_pause = 0;
+  bit spurious_beat = 0;
+  bit spurious_in_port = 0;
+  bit traffic_on = 0;
+  bit traffic_cached = 0;
+  logic [3:0] traffic_materials = 4'b0111;
+  int traffic_hot_percent = 70;
+  int traffic_depth = 1000;                  // hits queued and in flight
+
+  typedef struct packed {
+    logic [47:0] address;
+    logic [31:0] due;
+  } fill_job_t;
+
+  fill_job_t fill_jobs [$];
+  int fill_beat_index = 0;
+
+  // RESET TRACKING
+
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_judged = 0;
+  bit core_in_reset = 0;
+  real core_reset_time = 0.0;
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+  bit reg_judged = 0;
+  bit host_abort = 0;
+
+  // MODEL ACCESS
+
+  function automatic material_words_t words_of(int m);
+    material_words_t words;
+    for (int c = 0; c < 12; c++)
+      words[256*c +: 256] = store_copy[16*m + c];
+    return words;
+  endfunction
+
+  function automatic logic [79:0] expected_for(logic [63:0] hit, logic [7:0] shift);
+    int m;
+    m = int'(hit_material(hit));
+    return expected_result(hit, base_copy[2*m], base_copy[2*m+1], words_of(m), shift, texture_version);
+  endfunction
+
+  // Tile addresses of every tap of a hit, with the base registers in force
+  function automatic void hit_tiles(logic [63:0] hit, output logic [47:0] tiles [8]);
+    int m;
+    m = int'(hit_material(hit));
+    for (int g = 0; g < 2; g++)
+      for (int t = 0; t < 4; t++)
+        tiles[4*g + t] = hit_tile(hit, base_copy[2*m + g], g, t);
+  endfunction
+
+  function automatic void need_tiles(logic [63:0] hit, int delta);
+    logic [47:0] tiles [8];
+    bit seen;
+    hit_tiles(hit, tiles);
+    for (int i = 0; i < 8; i++) begin
+      seen = 0;
+      for (int j = 0; j < i; j++)
+        if (tiles[j] == tiles[i])
+          seen = 1;
+      if (!seen) begin
+        if (tile_need.exists(tiles[i]))
+          tile_need[tiles[i]] = tile_need[tiles[i]] + delta;
+        else
+          tile_need[tiles[i]] = delta;
+        if (tile_need[tiles[i]] <= 0)
+          tile_need.delete(tiles[i]);
+      end
+    end
+  endfunction
+
+  // PORT EVENTS
+
+  task automatic accept_hit(logic [63:0] hit);
+    flight_t entry;
+    int m;
+    m = int'(hit_material(hit));
+    if (inflight.size() >= 128)
+      fail("hit accepted with 128 hits in flight");
+    entry.hit = hit;
+    entry.accept_cycle = 32'(cycle);
+    entry.expected = expected_for(hit, shift_moving[m] ? shift_after[m] : shift_copy[m]);
+    entry.alternate_shift = shift_before[m];
+    entry.has_alternate = shift_moving[m];
+    inflight.push_back(entry);
+    need_tiles(hit, 1);
+    accepted_count++;
+  endtask
+
+  task automatic take_result(logic [79:0] data);
+    flight_t entry;
+    if (inflight.size() == 0) begin
+      fail($sformatf("result %h with no hit in flight", data));
+      return;
+    end
+    entry = inflight.pop_front();
+    if (data !== entry.expected && entry.has_alternate)
+      entry.expected = expected_for(entry.hit, entry.alternate_shift);
+    if (data !== entry.expected)
+      fail($sformatf("result %0d wrong: got %h, expected %h (hit %h accepted at cycle %0d)",
+                     result_count, data, entry.expected, entry.hit, entry.accept_cycle));
+    need_tiles(entry.hit, -1);
+    last_latency = int'(cycle) - int'(entry.accept_cycle);
+    result_count++;
+    if (record_results) begin
+      result_cycles.push_back(cycle);
+      result_times.push_back($realtime);
+    end
+  endtask
+
+  task automatic take_request(logic [47:0] address);
+    fill_job_t job;
+    request_count++;
+    if (requests_by_tile.exists(address))
+      requests_by_tile[address] = requests_by_tile[address] + 1;
+    else
+      requests_by_tile[address] = 1;
+    if (!tile_need.exists(address))
+      fail($sformatf("request %h is no tile of any hit in flight", address));
+    if (requested.exists(address))
+      fail($sformatf("second request for tile %h while the first is outstanding", address));
+    else if (answered.exists(address) && cycle - answered[address] <= 4)
+      fail($sformatf("tile %h requested again %0d cycles after its last beat", address, cycle - answered[address]));
+    if (rst_core_n === 1'b1) begin
+      requested[address] = 1;
+      job.address = address;
+      job.due = 32'(cycle) + 32'(fill_latency);
+      if (fill_latency_spread > 0)
+        job.due = job.due + 32'(random_below(RNG_FILL, fill_latency_spread + 1));
+      fill_jobs.push_back(job);
+    end
+  endtask
+
+  task automatic beat_taken();
+    beat_count++;
+    if (spurious_in_port) begin
+      spurious_in_port = 0;
+      return;
+    end
+    fill_beat_index++;
+    if (fill_beat_index == 4) begin
+      answered[fill_jobs[0].address] = cycle;
+      requested.delete(fill_jobs[0].address);
+      void'(fill_jobs.pop_front());
+      fill_beat_index = 0;
+    end
+  endtask
+
+  // The core clears its registers on edge 3 of the reset, and drops what is in flight.
+  task automatic core_reset_acts();
+    inflight.delete();
+    tile_need.delete();
+    requested.delete();
+    fill_jobs.delete();
+    fill_beat_index = 0;
+    spurious_in_port = 0;
+    for (int m = 0; m < 4; m++)
+      shift_copy[m] = '0;
+    for (int i = 0; i < 8; i++)
+      base_copy[i] = '0;
+    answered.delete();
+    ctrl_enable = 0;
+    host_enable = enable_write_open;
+    core_in_reset = 1;
+    core_reset_time = $realtime;
+  endtask
+
+  // TRAFFIC GENERATOR
+
+  function automatic logic [63:0] traffic_hit();
+    int m;
+    int fu;
+    int fv;
+    int cu;
+    int cv;
+    do
+      m = random_below(RNG_HIT, 4);
+    while (!traffic_materials[m]);
+    if (traffic_cached) begin
+      fu = random_below(RNG_HIT, 15);
+      fv = random_below(RNG_HIT, 15);
+      cu = random_below(RNG_HIT, 15);
+      cv = random_below(RNG_HIT, 15);
+    end else if (chance(RNG_HIT, traffic_hot_percent)) begin
+      fu = 32 * m + random_below(RNG_HIT, 10);
+      fv = 16 + random_below(RNG_HIT, 10);
+      cu = 16 * m + random_below(RNG_HIT, 8);
+      cv = 4 + random_below(RNG_HIT, 8);
+    end else begin
+      fu = random_below(RNG_HIT, 2048);
+      fv = random_below(RNG_HIT, 64);
+      cu = random_below(RNG_HIT, 512);
+      cv = random_below(RNG_HIT, 32);
+    end
+    next_tag = next_tag + 14'd1;
+    return make_hit(next_tag, 2'(m), coordinate(fu, random_below(RNG_HIT, 4)), coordinate(fv, random_below(RNG_HIT, 4)),
+                    11'(coordinate(cu, random_below(RNG_HIT, 4))), 11'(coordinate(cv, random_below(RNG_HIT, 4))));
+  endfunction
+
+  // CORE SIDE
+
+  bit res_waiting = 0;
+  logic [79:0] res_held = '0;
+  bit req_waiting = 0;
+  logic [47:0] req_held = '0;
+
+  always @(posedge clk_core) begin : core_side
+    bit closed;
+    bit hit_taken;
+    bit res_taken;
+    bit req_taken;
+    bit fill_taken;
+
+    cycle = cycle + 1;
+
+    // Reset edges
+    if (rst_core_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 4)
+        core_judged = 1;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+      if (core_high_edges == 3)
+        core_in_reset = 0;
+    end
+
+    // Port checks
+    if (core_judged) begin
+      if ($isunknown({hit_ready, res_valid, req_valid, fill_ready}))
+        fail($sformatf("unknown control output: hit_ready %b res_valid %b req_valid %b fill_ready %b",
+                       hit_ready, res_valid, req_valid, fill_ready));
+      closed = (rst_core_n !== 1'b1 && core_low_edges >= 4) || (rst_core_n === 1'b1 && core_high_edges <= 3);
+      if (closed && (hit_ready === 1'b1 || res_valid === 1'b1 || req_valid === 1'b1 || fill_ready === 1'b1))
+        fail($sformatf("core port open in reset (entry edge %0d, exit edge %0d): hit_ready %b res_valid %b req_valid %b fill_ready %b",
+                       core_low_edges, core_high_edges, hit_ready, res_valid, req_valid, fill_ready));
+      if (rst_core_n === 1'b1 && core_high_edges == 4 && fill_ready !== 1'b1)
+        fail("fill_ready not high just after exit edge 3 of the core reset");
+      if (hit_ready === 1'b1 && !host_enable)
+        fail("hit_ready high while CTRL.enable is 0");
+      if (!(rst_core_n !== 1'b1 && core_low_edges >= 4)) begin
+        if (res_waiting && (res_valid !== 1'b1 || res_data !== res_held))
+          fail($sformatf("result dropped or changed before its transfer: %h to %b/%h", res_held, res_valid, res_data));
+        if (req_waiting && (req_valid !== 1'b1 || req_data !== req_held))
+          fail($sformatf("request dropped or changed before its transfer: %h to %b/%h", req_held, req_valid, req_data));
+      end
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail("unknown res_data while res_valid");
+      if (req_valid === 1'b1 && $isunknown(req_data))
+        fail("unknown req_data while req_valid");
+    end
+
+    // Transfers
+    hit_taken = core_judged && hit_valid === 1'b1 && hit_ready === 1'b1;
+    res_taken = core_judged && res_valid === 1'b1 && res_ready === 1'b1;
+    req_taken = core_judged && req_valid === 1'b1 && req_ready === 1'b1;
+    fill_taken = core_judged && fill_valid === 1'b1 && fill_ready === 1'b1;
+    if (hit_taken)
+      accept_hit(hit_data);
+    if (res_taken)
+      take_result(res_data);
+    if (req_taken)
+      take_request(req_data);
+    if (fill_taken)
+      beat_taken();
+    res_waiting = res_valid === 1'b1 && !res_taken;
+    res_held = res_data;
+    req_waiting = req_valid === 1'b1 && !req_taken;
+    req_held = req_data;
+
+    if (rst_core_n !== 1'b1 && core_low_edges == 3)
+      core_reset_acts();
+
+    // Hit source
+    if (traffic_on && hit_queue.size() < 2 && hit_queue.size() + inflight.size() < traffic_depth)
+      hit_queue.push_back(traffic_hit());
+    if (hit_valid !== 1'b1 || hit_taken) begin
+      if (hit_queue.size() > 0 && !chance(RNG_HIT, hit_gap_percent)) begin
+        hit_valid <= 1'b1;
+        hit_data <= hit_queue.pop_front();
+      end else begin
+        hit_valid <= 1'b0;
+      end
+    end
+
+    // Result and request sinks
+    res_ready <= !res_hold && chance(RNG_RES, res_ready_percent);
+    req_ready <= chance(RNG_REQ, req_ready_percent);
+
+    // Fill source, reset with the core
+    if (rst_core_n !== 1'b1) begin
+      fill_jobs.delete();
+      fill_beat_index = 0;
+      spurious_in_port = 0;
+      fill_valid <= 1'b0;
+    end else if (fill_valid !== 1'b1 || fill_taken) begin
+      if (spurious_beat && fill_jobs.size() == 0) begin
+        spurious_beat = 0;
+        spurious_in_port = 1;
+        fill_valid <= 1'b1;
+        fill_data <= {8{random_word(RNG_FILL)}};
+      end else if (fill_jobs.size() > 0 && !fill_pause && cycle + 1 >= longint'(fill_jobs[0].due)
+                   && !chance(RNG_FILL, fill_gap_percent)) begin
+        fill_valid <= 1'b1;
+        fill_data <= fill_beat(fill_jobs[0].address, fill_beat_index, texture_version);
+      end else begin
+        fill_valid <= 1'b0;
+      end
+    end
+  end
+
+  // REGISTER SIDE
+
+  bit ack_before = 0;
+  bit req_before = 0;
+  logic [31:0] rdata_before = '0;
+
+  always @(posedge clk_reg) begin : reg_side
+    bit closed;
+
+    if (rst_reg_n !== 1'b1) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+      if (reg_low_edges == 4)
+        reg_judged = 1;
+    end else begin
+      reg_high_edges++;
+      reg_low_edges = 0;
+    end
+
+    if (reg_judged) begin
+      if ($isunknown(reg_ack))
+        fail("unknown reg_ack");
+      closed = (rst_reg_n !== 1'b1 && reg_low_edges >= 4) || (rst_reg_n === 1'b1 && reg_high_edges <= 3);
+      if (closed && reg_ack === 1'b1)
+        fail($sformatf("reg_ack high in the register-port reset (entry edge %0d, exit edge %0d)", reg_low_edges, reg_high_edges));
+      if (reg_ack === 1'b1 && !ack_before && !req_before)
+        fail("reg_ack raised while reg_req was low");
+      if (reg_ack === 1'b0 && ack_before && req_before)
+        fail("reg_ack dropped while reg_req was high");
+      if (reg_ack === 1'b1 && reg_we === 1'b0 && $isunknown(reg_rdata))
+        fail("unknown reg_rdata while reg_ack is high");
+      if (reg_ack === 1'b1 && ack_before && reg_we === 1'b0 && reg_rdata !== rdata_before)
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
+      if (reg_ack === 1'b1 && !ack_before && core_in_reset && $realtime - core_reset_time > 4.0 * reg_period_ns)
+        fail("reg_ack raised while the core is in reset");
+    end
+    ack_before = reg_ack === 1'b1;
+    req_before = reg_req === 1'b1;
+    rdata_before = reg_rdata;
+  end
+
+  // REGISTER HOST
+
+  task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 0;
+    read_data = '0;
+    host_abort = 0;
+    while (rst_reg_n !== 1'b1)
+      @(posedge clk_reg);
+    @(posedge clk_reg);
+    if (host_abort || rst_reg_n !== 1'b1)
+      return;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (host_abort)
+        return;
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no reg_ack for access to %h", address));
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (host_abort)
+        return;
+      if (reg_ack === 1'b0)
+        break;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("reg_ack stuck high after access to %h", address));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  function automatic bit block_idle();
+    return !ctrl_enable && inflight.size() == 0;
+  endfunction
+
+  bit idle_at_write = 0;
+
+  task automatic write_begins(logic [11:0] address, logic [31:0] data);
+    int m;
+    idle_at_write = block_idle();
+    if (address == CTRL && data[0]) begin
+      host_enable = 1;
+      enable_write_open = 1;
+    end
+    if (address >= SHIFT0 && address < SHIFT0 + 4) begin
+      m = int'(address) - int'(SHIFT0);
+      shift_before[m] = shift_copy[m];
+      shift_after[m] = data[7:0];
+      shift_moving[m] = 1;
+      for (int i = 0; i < inflight.size(); i++)
+        if (int'(hit_material(inflight[i].hit)) == m && !inflight[i].has_alternate) begin
+          inflight[i].alternate_shift = data[7:0];
+          inflight[i].has_alternate = 1'b1;
+        end
+    end
+  endtask
+
+  task automatic write_ends(logic [11:0] address, logic [31:0] data);
+    int m;
+    int index;
+    if (address < 12'h200) begin
+      staging_copy[32 * int'(address[2:0]) +: 32] = data;
+      if (address[2:0] == 3'd7)
+        store_copy[int'(address[8:3])] = staging_copy;
+    end else if (address == CTRL) begin
+      enable_write_open = 0;
+      ctrl_enable = data[0];
+      if (!data[0])
+        fork
+          begin
+            repeat (3) @(posedge clk_core);
+            if (!ctrl_enable)
+              host_enable = 0;
+          end
+        join_none
+    end else if (address >= SHIFT0 && address < SHIFT0 + 4) begin
+      m = int'(address) - int'(SHIFT0);
+      shift_copy[m] = data[7:0];
+      fork
+        begin
+          repeat (3) @(posedge clk_core);
+          shift_moving[m] = 0;
+        end
+      join_none
+    end else if (address >= BASE0 && address < BASE0 + 16) begin
+      index = (int'(address) - int'(BASE0)) / 2;
+      if (idle_at_write && address[0] == 1'b0)
+        base_copy[index][31:0] = data;
+      else if (idle_at_write)
+        base_copy[index][47:32] = data[15:0];
+    end
+  endtask
+
+  // One process performs every access, so the tests queue commands and wait for their turn.
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } command_t;
+
+  command_t host_commands [$];
+  int host_issued = 0;
+  int host_completed = 0;
+  logic [31:0] host_read_data = '0;
+  bit host_done = 0;
+
+  initial begin : register_host
+    command_t command;
+    forever begin
+      while (host_commands.size() == 0)
+        @(posedge clk_reg);
+      command = host_commands.pop_front();
+      if (command.write)
+        write_begins(command.address, command.data);
+      reg_access(command.write, command.address, command.data, host_read_data, host_done);
+      if (command.write && host_done)
+        write_ends(command.address, command.data);
+      host_completed++;
+    end
+  end
+
+  // TEST STEPS
+
+  // The steps live in a class so that the simulator keeps one copy of each.
+  class test_steps;
+
+    task host_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data, output bit done);
+      int ticket;
+      host_commands.push_back({write, address, data});
+      host_issued++;
+      ticket = host_issued;
+      while (host_completed < ticket)
+        @(posedge clk_reg);
+      read_data = host_read_data;
+      done = host_done;
+    endtask
+
+    task reg_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] unused;
+      bit done;
+      host_access(1'b1, address, data, unused, done);
+      if (!done)
+        fail($sformatf("register write to %h did not complete", address));
+    endtask
+
+    task reg_read(logic [11:0] address, output logic [31:0] data);
+      bit done;
+      host_access(1'b0, address, '0, data, done);
+      if (!done)
+        fail($sformatf("register read of %h did not complete", address));
+    endtask
+
+    task expect_read(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected)
+        fail($sformatf("%s: register %h read %h, expected %h", what, address, data, expected));
+    endtask
+
+    task read_config();
+      logic [31:0] data;
+      reg_read(CONFIG, data);
+      if (!macs_printed) begin
+        macs = int'(data[7:0]);
+        $display("FIGURE macs %0d", macs);
+        macs_printed = 1;
+      end else if (int'(data[7:0]) != macs || data[31:8] != 0) begin
+        fail($sformatf("CONFIG read %h, expected %h", data, macs));
+      end
+    endtask
+
+    // CONFIGURATION
+
+    localparam int WEIGHTS_RANDOM = 0;
+    localparam int WEIGHTS_ALTERNATING = 1;
+
+    task load_word(int word, logic [255:0] value);
+      for (int s = 0; s < 8; s++)
+        reg_write(12'(8 * word + s), value[32*s +: 32]);
+    endtask
+
+    function logic [7:0] weight_value(int style, int parity);
+      logic [7:0] magnitude;
+      if (style == WEIGHTS_RANDOM)
+        return 8'(random_word(RNG_MAIN));
+      magnitude = 8'(32 + random_below(RNG_MAIN, 96));
+      return (parity != 0) ? -magnitude : magnitude;
+    endfunction
+
+    // Polarity alternates along both indices of W1[j][i] and W2[k][j]
+    function logic [7:0] weight_byte(int style, int c, int n);
+      int parity;
+      if (c < 8)
+        parity = (n % 16 + 2 * c + n / 16) % 2;
+      else
+        parity = (n % 8 + 4 * (c - 8) + n / 8 + 1) % 2;
+      return weight_value(style, parity);
+    endfunction
+
+    task load_material(int m, int style);
+      logic [255:0] word;
+      for (int c = 0; c < 12; c++) begin
+        for (int n = 0; n < 32; n++)
+          word[8*n +: 8] = weight_byte(style, c, n);
+        load_word(16 * m + c, word);
+      end
+    endtask
+
+    task write_shift(int m, logic [7:0] value);
+      reg_write(SHIFT0 + 12'(m), {24'b0, value});
+    endtask
+
+    task write_base(int m, int g, logic [47:0] base);
+      reg_write(BASE0 + 12'(4 * m + 2 * g), base[31:0]);
+      reg_write(BASE0 + 12'(4 * m + 2 * g + 1), {16'b0, base[47:32]});
+    endtask
+
+    // Bases keep every material and grid in its own address range, so a tile address names one line.
+    function logic [47:0] pick_base(int m, int g, bit aligned);
+      logic [47:0] base;
+      base = 48'h0001_0000_0000 + 48'(m) * 48'h0000_1000_0000 + 48'(g) * 48'h0000_0800_0000;
+      if (!aligned)
+        base = base + 48'(8 * m + 40 * g + 3);
+      if (!aligned && m == 3 && g == 0)
+        base = 48'hFFFF_FF00_002B;               // fine tiles wrap at 2^48
+      return base;
+    endfunction
+
+    task program_materials(logic [3:0] materials);
+      for (int m = 0; m < 4; m++)
+        if (materials[m]) begin
+          write_shift(m, shift_plan[m]);
+          write_base(m, 0, base_plan[2*m]);
+          write_base(m, 1, base_plan[2*m + 1]);
+        end
+    endtask
+
+    task setup(int style, bit aligned);
+      read_config();
+      for (int m = 0; m < 4; m++)
+        load_material(m, style);
+      for (int m = 0; m < 4; m++) begin
+        shift_plan[m] = {4'(6 + random_below(RNG_MAIN, 3)), 4'(7 + random_below(RNG_MAIN, 3))};
+        base_plan[2*m] = pick_base(m, 0, aligned);
+        base_plan[2*m + 1] = pick_base(m, 1, aligned);
+      end
+      program_materials(4'b1111);
+      reg_write(CTRL, 32'h1);
+    endtask
+
+    // WAITS
+
+    task wait_core(int cycles);
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task wait_drained(int limit);
+      int waited;
+      waited = 0;
+      while (hit_queue.size() > 0 || hit_valid === 1'b1 || inflight.size() > 0 || fill_jobs.size() > 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("traffic did not drain: %0d queued, %0d in flight, %0d fills", hit_queue.size(),
+                         inflight.size(), fill_jobs.size()));
+          return;
+        end
+      end
+    endtask
+
+    task wait_core_ready();
+      while (!(rst_core_n === 1'b1 && core_high_edges >= 4))
+        @(posedge clk_core);
+    endtask
+
+    // HITS
+
+    function logic [63:0] new_hit(int m, int fine_u, int fine_v, int coarse_u, int coarse_v);
+      next_tag = next_tag + 14'd1;
+      return make_hit(next_tag, 2'(m),
+                      coordinate(fine_u & 2047, random_below(RNG_MAIN, 4)), coordinate(fine_v & 2047, random_below(RNG_MAIN, 4)),
+                      11'(coordinate(coarse_u & 511, random_below(RNG_MAIN, 4))),
+                      11'(coordinate(coarse_v & 511, random_below(RNG_MAIN, 4))));
+    endfunction
+
+    task send(logic [63:0] hit);
+      hit_queue.push_back(hit);
+    endtask
+
+    // Fine tile address of material m
+    function logic [47:0] fine_tile(int m, int tile_u, int tile_v);
+      return tile_address(base_copy[2*m], FINE, 11'(4 * tile_u), 11'(4 * tile_v));
+    endfunction
+
+    // RESETS
+
+    // The reset falls and rises at a phase of its clock's cycle, never on an edge.
+    task pulse_core_reset(int edges, real fall_phase, real rise_phase);
+      @(posedge clk_core);
+      #(fall_phase * period_ns);
+      rst_core_n = 1'b0;
+      repeat (edges) @(posedge clk_core);
+      #(rise_phase * period_ns);
+      rst_core_n = 1'b1;
+    endtask
+
+    // The host is in the register-port domain, so it drops its request with the reset.
+    task pulse_reg_reset(int edges, real fall_phase, real rise_phase);
+      @(posedge clk_reg);
+      #(fall_phase * reg_period_ns);
+      rst_reg_n = 1'b0;
+      host_abort = 1;
+      reg_req = 1'b0;
+      repeat (edges) @(posedge clk_reg);
+      #(rise_phase * reg_period_ns);
+      rst_reg_n = 1'b1;
+    endtask
+
+    // Registers a core reset clears, read back after it
+    task expect_core_cleared(int m);
+      expect_read(CTRL, 32'h0, "CTRL after core reset");
+      expect_read(ERROR, 32'h0, "ERROR after core reset");
+      expect_read(BASE0 + 12'(4 * m), 32'h0, "BASE_LO after core reset");
+    endtask
+
+    task read_word(int word, output logic [255:0] value);
+      logic [31:0] data;
+      for (int s = 0; s < 8; s++) begin
+        reg_read(12'(8 * word + s), data);
+        value[32*s +: 32] = data;
+      end
+    endtask
+
+    task expect_word(int word, string what);
+      logic [255:0] value;
+      read_word(word, value);
+      if (value !== store_copy[word])
+        fail($sformatf("%s: weight word %0d read %h, expected %h", what, word, value, store_copy[word]));
+    endtask
+
+    // ALLHIT
+
+    task run_allhit();
+      int requests_before;
+      setup(WEIGHTS_RANDOM, 1);
+
+      // Warm up
+      for (int m = 0; m < 2; m++)
+        for (int t = 0; t < 16; t++)
+          send(new_hit(m, 4 * (t % 4) + 1, 4 * (t / 4) + 1, 4 * (t % 4) + 1, 4 * (t / 4) + 1));
+      wait_drained(20000);
+
+      // Sustained stream
+      requests_before = request_count;
+      record_results = 1;
+      for (int n = 0; n < 120; n++)
+        send(new_hit(random_below(RNG_MAIN, 2), random_below(RNG_MAIN, 15), random_below(RNG_MAIN, 15),
+                     random_below(RNG_MAIN, 15), random_below(RNG_MAIN, 15)));
+      wait_drained(20000);
+      record_results = 0;
+      if (request_count != requests_before)
+        fail($sformatf("all-hit stream sent %0d requests", request_count - requests_before));
+
+      // The mean runs from the first result to the last, so hits decoded out of order bias nothing.
+      if (result_cycles.size() == 120)
+        $display("FIGURE hit_interval_cycles %0.2f", real'(result_cycles[119] - result_cycles[0]) / 119.0);
+    endtask
+
+    // ALLMISS
+
+    task run_allmiss();
+      int requests_before;
+      setup(WEIGHTS_RANDOM, 1);
+      fill_latency = 40;
+      requests_before = request_count;
+      record_results = 1;
+
+      // Every tap misses: iu[1:0] = iv[1:0] = 3 on fresh tiles of both grids
+      for (int n = 0; n < 48; n++)
+        send(new_hit(n % 4, 8 * n + 3, 8 * n + 3, 8 * n + 3, 8 * n + 3));
+      wait_drained(40000);
+      record_results = 0;
+      if (request_count - requests_before != 8 * 48)
+        fail($sformatf("all-miss stream sent %0d requests, expected %0d", request_count - requests_before, 8 * 48));
+      if (result_cycles.size() == 48)
+        $display("FIGURE miss_interval_cycles %0.2f", real'(result_cycles[47] - result_cycles[0]) / 47.0);
+    endtask
+
+    // LATENCY
+
+    task run_latency();
+      int requests_before;
+      int longest;
+      int m;
+      setup(WEIGHTS_RANDOM, 1);
+      for (m = 0; m < 4; m++)
+        send(new_hit(m, 5, 5, 5, 5));
+      wait_drained(20000);
+      wait_core(20);
+
+      // Lone hits on the cached tiles
+      requests_before = request_count;
+      longest = 0;
+      for (int n = 0; n < 12; n++) begin
+        send(new_hit(n % 4, 4 + random_below(RNG_MAIN, 3), 4 + random_below(RNG_MAIN, 3),
+                     4 + random_below(RNG_MAIN, 3), 4 + random_below(RNG_MAIN, 3)));
+        wait_drained(2000);
+        if (last_latency > longest)
+          longest = last_latency;
+        wait_core(16 + random_below(RNG_MAIN, 12));
+      end
+      if (request_count != requests_before)
+        fail($sformatf("lone hits on cached tiles sent %0d requests", request_count - requests_before));
+      $display("FIGURE hit_latency_cycles %0d", longest);
+    endtask
+
+    // VIRUS
+
+    task run_virus();
+      int requests_before;
+      int beats;
+      int hits = 240;
+      setup(WEIGHTS_ALTERNATING, 1);
+      for (int m = 0; m < 4; m++)
+        write_shift(m, 8'h87);
+      fill_latency = 4;
+      requests_before = request_count;
+      record_results = 1;
+
+      // Three fresh tiles a hit: two fine (iu[1:0] = 3), one coarse
+      for (int n = 0; n < hits; n++)
+        send(new_hit(n % 4, 8 * (n % 256) + 3, 4 * n + random_below(RNG_MAIN, 3),
+                     4 * (n % 128) + random_below(RNG_MAIN, 3), 4 * (n / 128 + 8) + random_below(RNG_MAIN, 3)));
+      beats = beat_count;
+      wait_drained(40000);
+      record_results = 0;
+      if (request_count - requests_before != 3 * hits)
+        fail($sformatf("virus stream sent %0d requests, expected %0d", request_count - requests_before, 3 * hits));
+      if (result_times.size() == hits) begin
+        $display("FIGURE virus_start_ns %0.3f", result_times[12]);
+        $display("FIGURE virus_end_ns %0.3f", result_times[hits - 12]);
+        $display("virus: %0d fill beats in %0d cycles", beat_count - beats, result_cycles[hits - 1] - result_cycles[0]);
+      end
+    endtask
+
+    // MIXED
+
+    task run_mixed();
+      logic [31:0] status;
+      setup(WEIGHTS_RANDOM, 0);
+      write_shift(3, 8'hF0);                     // layer 1 saturates, layer 2 shifts by 15
+      write_shift(2, 8'h08);
+      hit_gap_percent = 25;
+      res_ready_percent = 70;
+      req_ready_percent = 70;
+      fill_gap_percent = 15;
+      fill_latency = 2;
+      fill_latency_spread = 58;
+      traffic_materials = 4'b1111;
+      traffic_hot_percent = 70;
+      traffic_on = 1;
+      while (accepted_count < 700) begin
+        wait_core(150 + random_below(RNG_MAIN, 250));
+        res_hold = 1;
+        wait_core(100 + random_below(RNG_MAIN, 200));
+        res_hold = 0;
+      end
+      traffic_on = 0;
+      wait_drained(40000);
+      reg_read(STATUS, status);
+      if (status != 0)
+        fail($sformatf("STATUS %h after the traffic drained", status));
+    endtask
+
+    // REGPORT
+
+    task run_regport();
+      logic [31:0] data;
+      logic [63:0] replay [$];
+      int accepted;
+
+      // Reset values
+      read_config();
+      expect_read(CTRL, 0, "reset value");
+      expect_read(STATUS, 0, "reset value");
+      expect_read(ERROR, 0, "reset value");
+      for (int m = 0; m < 4; m++)
+        expect_read(SHIFT0 + 12'(m), 0, "reset value");
+      for (int i = 0; i < 16; i++)
+        expect_read(BASE0 + 12'(i), 0, "reset value");
+      expect_read(12'h200, 0, "unused address");
+      expect_read(12'h7FF, 0, "unused address");
+      expect_read(12'h808, 0, "unused address");
+      expect_read(12'h80F, 0, "unused address");
+      expect_read(12'h820, 0, "unused address");
+      expect_read(12'hFFF, 0, "unused address");
+
+      // Read-back and unused bits
+      reg_write(SHIFT0 + 12'd2, 32'hFFFF_FFFF);
+      expect_read(SHIFT0 + 12'd2, 32'h0000_00FF, "SHIFT unused bits");
+      reg_write(BASE0 + 12'd7, 32'hFFFF_FFFF);
+      expect_read(BASE0 + 12'd7, 32'h0000_FFFF, "BASE_HI unused bits");
+      reg_write(BASE0 + 12'd6, 32'hA5C3_0F96);
+      expect_read(BASE0 + 12'd6, 32'hA5C3_0F96, "BASE_LO read-back");
+      reg_write(12'h808, 32'hFFFF_FFFF);
+      expect_read(12'h808, 0, "write to an unused address");
+      reg_write(STATUS, 32'hFFFF_FFFF);
+      expect_read(STATUS, 0, "write to STATUS");
+      reg_write(CONFIG, 32'h0);
+      read_config();
+      reg_write(CTRL, 32'hFFFF_FFFF);
+      expect_read(CTRL, 32'h1, "CTRL with invalidate while idle");
+      expect_read(ERROR, 0, "invalidate while idle");
+      reg_write(CTRL, 32'h0);
+      expect_read(CTRL, 32'h0, "CTRL cleared");
+
+      // Configuration and exact traffic
+      for (int m = 0; m < 4; m++)
+        load_material(m, WEIGHTS_RANDOM);
+      for (int m = 0; m < 4; m++) begin
+        shift_plan[m] = {4'(6 + m % 3), 4'(7 + m % 2)};
+        base_plan[2*m] = pick_base(m, 0, 0);
+        base_plan[2*m + 1] = pick_base(m, 1, 0);
+      end
+      program_materials(4'b1111);
+      for (int i = 0; i < 8; i++)
+        expect_read(BASE0 + 12'(2 * i), base_copy[i][31:0], "BASE_LO read-back");
+      for (int m = 0; m < 4; m++)
+        expect_read(SHIFT0 + 12'(m), {24'b0, shift_copy[m]}, "SHIFT read-back");
+      reg_write(CTRL, 32'h1);
+      expect_read(CTRL, 32'h1, "CTRL enable");
+      for (int n = 0; n < 40; n++) begin
+        replay.push_back(new_hit(n % 4, 40 + random_below(RNG_MAIN, 12), 40 + random_below(RNG_MAIN, 12),
+                                 20 + random_below(RNG_MAIN, 8), 20 + random_below(RNG_MAIN, 8)));
+        send(replay[n]);
+      end
+      wait_drained(20000);
+
+      // Refused while enabled: invalidate and BASE
+      reg_write(CTRL, 32'h3);
+      expect_read(ERROR, 32'h2, "invalidate while enabled");
+      expect_read(CTRL, 32'h1, "CTRL after a refused invalidate");
+      reg_write(BASE0, 32'h1234_5678);
+      expect_read(BASE0, base_copy[0][31:0], "BASE_LO after a refused write");
+      reg_write(ERROR, 32'h1);
+      expect_read(ERROR, 32'h2, "ERROR after writing 1 to the other bit");
+      reg_write(ERROR, 32'h2);
+      expect_read(ERROR, 32'h0, "ERROR after write-1-to-clear");
+
+      // Refused while disabled with hits in flight; the hit port stays closed
+      res_hold = 1;
+      for (int n = 0; n < 10; n++)
+        send(replay[n]);
+      while (hit_queue.size() > 0 || hit_valid === 1'b1)
+        wait_core(1);
+      reg_write(CTRL, 32'h0);
+      expect_read(STATUS, 32'd10, "STATUS with ten results held back");
+      reg_write(BASE0 + 12'd3, 32'h0000_0042);
+      expect_read(BASE0 + 12'd3, {16'b0, base_copy[1][47:32]}, "BASE_HI after a refused write");
+      reg_write(CTRL, 32'h2);
+      expect_read(ERROR, 32'h2, "BASE write and invalidate with hits in flight");
+      for (int n = 0; n < 4; n++)
+        send(replay[10 + n]);
+      wait_core(200);
+      if (inflight.size() != 10)
+        fail($sformatf("%0d hits in flight while the hit port is disabled, expected 10", inflight.size()));
+      res_hold = 0;
+      while (inflight.size() > 0)
+        wait_core(1);
+      reg_write(ERROR, 32'h3);
+      expect_read(ERROR, 32'h0, "ERROR cleared");
+      reg_write(CTRL, 32'h1);
+      wait_drained(20000);
+
+      // Invalidate while enabled clears enable, which the write carries
+      reg_write(CTRL, 32'h2);
+      expect_read(CTRL, 32'h0, "CTRL after invalidate while enabled");
+      expect_read(ERROR, 32'h2, "invalidate while enabled");
+      reg_write(ERROR, 32'h2);
+
+      // Spurious fill beat
+      wait_core(20);
+      spurious_beat = 1;
+      wait_core(30);
+      expect_read(ERROR, 32'h1, "fill beat with no request outstanding");
+      reg_write(ERROR, 32'h0);
+      expect_read(ERROR, 32'h1, "ERROR after writing 0");
+      reg_write(ERROR, 32'h1);
+      expect_read(ERROR, 32'h0, "ERROR after write-1-to-clear");
+      reg_write(CTRL, 32'h1);
+      for (int n = 0; n < 6; n++)
+        send(new_hit(n % 4, 300 + 8 * n + 3, 300 + 3, 100 + 8 * n + 3, 100 + 3));
+      wait_drained(20000);
+
+      // Hits in flight limit and entries in use
+      res_hold = 1;
+      for (int n = 0; n < 140; n++)
+        send(replay[n % 40]);
+      wait_core(400);
+      if (inflight.size() != 128)
+        fail($sformatf("%0d hits in flight with results held back, expected 128", inflight.size()));
+      expect_read(STATUS, 32'd128, "STATUS at 128 hits in flight");
+      res_hold = 0;
+      wait_drained(20000);
+      fill_pause = 1;
+      accepted = request_count;
+      send(new_hit(1, 600 + 3, 600 + 3, 200 + 3, 200 + 3));
+      send(new_hit(2, 640 + 3, 640 + 3, 240 + 3, 240 + 3));
+      wait_core(100);
+      if (request_count - accepted != 16)
+        fail($sformatf("%0d requests for two all-miss hits, expected 16", request_count - accepted));
+      expect_read(STATUS, {19'b0, 5'd16, 8'd2}, "STATUS with sixteen tiles outstanding");
+      fill_pause = 0;
+      wait_drained(20000);
+      expect_read(STATUS, 32'h0, "STATUS when idle");
+
+      // New bases, new texture and invalidate give fresh results
+      reg_write(CTRL, 32'h0);
+      wait_core(10);
+      for (int m = 0; m < 2; m++)
+        for (int g = 0; g < 2; g++) begin
+          base_plan[2*m + g] = base_plan[2*m + g] + 48'h0000_0400_0000 + 48'(16 * m + 5);
+          write_base(m, g, base_plan[2*m + g]);
+        end
+      expect_read(ERROR, 32'h0, "BASE writes while idle");
+      texture_version++;
+      reg_write(CTRL, 32'h3);
+      expect_read(ERROR, 32'h0, "invalidate while idle");
+      expect_read(CTRL, 32'h1, "CTRL after invalidate while idle");
+      for (int n = 0; n < 40; n++)
+        send(replay[n]);
+      wait_drained(20000);
+      reg_write(CTRL, 32'h0);
+      texture_version++;
+      reg_write(CTRL, 32'h3);
+      for (int n = 0; n < 40; n++)
+        send(replay[n]);
+      wait_drained(20000);
+
+      // Reload of material 0 under traffic of the others, and a SHIFT write
+      traffic_materials = 4'b1110;
+      traffic_hot_percent = 80;
+      fill_latency_spread = 20;
+      res_ready_percent = 80;
+      traffic_on = 1;
+      load_material(0, WEIGHTS_RANDOM);
+      write_shift(2, 8'h96);
+      reg_write(12'(8 * 5 + 3), 32'hDEAD_BEEF);
+      reg_write(12'(8 * 5 + 7), staging_copy[255:224]);
+      traffic_on = 0;
+      wait_drained(20000);
+      res_ready_percent = 100;
+      for (int n = 0; n < 24; n++)
+        send(new_hit(0, 40 + random_below(RNG_MAIN, 12), 40 + random_below(RNG_MAIN, 12),
+                     20 + random_below(RNG_MAIN, 8), 20 + random_below(RNG_MAIN, 8)));
+      wait_drained(20000);
+
+      // Weight read-back
+      expect_word(5, "partly rewritten word");
+      expect_word(0, "weight read-back");
+      expect_word(16 * 2 + 11, "weight read-back");
+      expect_word(16 * 3 + 11, "weight read-back");
+
+      // Disable under traffic: hits in flight finish
+      traffic_materials = 4'b1111;
+      traffic_on = 1;
+      wait_core(300);
+      reg_write(CTRL, 32'h0);
+      wait_core(100);
+      traffic_on = 0;
+      while (inflight.size() > 0)
+        wait_core(1);
+      if (hit_valid === 1'b1 || hit_queue.size() > 0) begin
+        hit_queue.delete();
+        wait_core(5);
+        reg_write(CTRL, 32'h1);
+      end
+      wait_drained(20000);
+    endtask
+
+    // RESET_CORE
+
+    task core_reset_recover(bit check_cleared, int m, logic [3:0] materials);
+      wait_core_ready();
+      if (check_cleared)
+        expect_core_cleared(m);
+      program_materials(materials);
+      reg_write(CTRL, 32'h1);
+    endtask
+
+    task run_reset_core();
+      logic [255:0] value;
+      logic [31:0] data;
+      int word;
+      setup(WEIGHTS_RANDOM, 0);
+      traffic_materials = 4'b0111;
+      hit_gap_percent = 10;
+      res_ready_percent = 80;
+      req_ready_percent = 80;
+      fill_latency = 2;
+      fill_latency_spread = 30;
+      traffic_on = 1;
+
+      // Minimum-length reset in each cycle of a slice-7 commit, under traffic
+      for (int k = 0; k < 16; k++) begin
+        word = 16 * 3 + (k % 12);
+        value = random_wide(RNG_MAIN);
+        for (int s = 0; s < 7; s++)
+          reg_write(12'(8 * word + s), value[32*s +: 32]);
+        fork
+          reg_write(12'(8 * word + 7), value[255:224]);
+          begin
+            @(posedge clk_reg);
+            #(0.5 * reg_period_ns * k + 0.2);
+            pulse_core_reset(8, 0.1 + 0.2 * (k % 5), 0.5);
+          end
+        join
+        core_reset_recover(k % 4 == 0, k % 3, traffic_materials);
+        if (k % 4 == 3)
+          expect_word(word, "word committed across a core reset");
+      end
+
+      // Long reset with a register write waiting for the core
+      fork
+        pulse_core_reset(60, 0.3, 0.4);
+        begin
+          wait_core(12);
+          reg_write(SHIFT0 + 12'd3, 32'h0000_0079);
+        end
+      join
+      core_reset_recover(0, 0, traffic_materials);
+      expect_read(SHIFT0 + 12'd3, 32'h79, "SHIFT written while the core was in reset");
+      shift_plan[3] = 8'h79;
+
+      // Access in the first cycle after the reset ends
+      pulse_core_reset(8, 0.7, 0.9);
+      reg_write(CTRL, 32'h0);
+      program_materials(traffic_materials);
+      reg_write(CTRL, 32'h1);
+      wait_core(200);
+
+      // Material 3 decodes with the words committed across resets
+      traffic_on = 0;
+      wait_drained(20000);
+      traffic_materials = 4'b1000;
+      program_materials(4'b1000);
+      hit_gap_percent = 0;
+      traffic_on = 1;
+      wait_core(300);
+      traffic_on = 0;
+      wait_drained(20000);
+      reg_read(STATUS, data);
+      if (data != 0)
+        fail($sformatf("STATUS %h after the traffic drained", data));
+    endtask
+
+    // RESET_REG
+
+    task reg_reset_access(int k, int kind);
+      logic [31:0] data;
+      logic [31:0] old_shift;
+      logic [255:0] old_word;
+      logic [255:0] old_staging;
+      logic [255:0] value;
+      logic [255:0] readback;
+      logic [11:0] address;
+      int word;
+      bit done;
+      word = 16 * 3 + (k % 12);
+      old_shift = {24'b0, shift_copy[3]};
+      old_word = store_copy[word];
+      value = random_wide(RNG_MAIN);
+      if (kind == 1)
+        for (int s = 0; s < 7; s++)
+          reg_write(12'(8 * word + s), value[32*s +: 32]);
+      old_staging = staging_copy;
+      case (kind)
+        0: address = SHIFT0 + 12'd3;
+        1: address = 12'(8 * word + 7);
+        2: address = 12'(8 * word + 3);
+        default: address = STATUS;
+      endcase
+      case (kind)
+        0: data = {24'b0, value[7:0]};
+        1: data = value[255:224];
+        2: data = value[127:96];
+        default: data = '0;
+      endcase
+
+      fork
+        host_access(kind != 3, address, data, readback[31:0], done);
+        begin
+          repeat (k / 2) @(posedge clk_reg);
+          pulse_reg_reset(4, (k % 2 != 0) ? 0.65 : 0.15, 0.5);
+        end
+      join
+      if (k % 2 != 0)
+        repeat (2) @(posedge clk_reg);
+
+      // Stale acknowledges would show here as wrong read data
+      read_config();
+      case (kind)
+        0: begin
+          reg_read(SHIFT0 + 12'd3, readback[31:0]);
+          if (readback[31:0] !== old_shift && readback[31:0] !== data)
+            fail($sformatf("SHIFT[3] %h after an abandoned write of %h over %h", readback[31:0], data, old_shift));
+          shift_copy[3] = readback[7:0];
+          shift_plan[3] = readback[7:0];
+        end
+        1: begin
+          read_word(word, readback);
+          if (readback === value) begin
+            staging_copy = value;
+            store_copy[word] = value;
+          end else if (readback !== old_word) begin
+            fail($sformatf("weight word %0d %h after an abandoned commit, expected %h or %h", word, readback, old_word, value));
+          end
+        end
+        2: begin
+          staging_copy[127:96] = data;
+          reg_write(12'(8 * word + 7), staging_copy[255:224]);
+          read_word(word, readback);
+          if (readback[127:96] === old_staging[127:96])
+            staging_copy[127:96] = old_staging[127:96];
+          store_copy[word] = staging_copy;
+          if (readback !== staging_copy)
+            fail($sformatf("weight word %0d %h after an abandoned slice-3 write", word, readback));
+        end
+        default: ;
+      endcase
+    endtask
+
+    task run_reset_reg();
+      logic [31:0] data;
+      setup(WEIGHTS_RANDOM, 0);
+      traffic_materials = 4'b0111;
+      hit_gap_percent = 10;
+      res_ready_percent = 80;
+      req_ready_percent = 80;
+      fill_latency = 2;
+      fill_latency_spread = 30;
+      traffic_on = 1;
+
+      // Minimum-length reset in each cycle of a transfer
+      for (int k = 0; k < 18; k++)
+        reg_reset_access(k, k % 4);
+
+      // Reset with no access, then an access in the first cycle after it ends
+      pulse_reg_reset(4, 0.4, 0.5);
+      repeat (2) @(posedge clk_reg);
+      read_config();
+      pulse_reg_reset(4, 0.8, 0.2);
+      expect_read(SHIFT0 + 12'd3, {24'b0, shift_copy[3]}, "SHIFT after a register-port reset");
+
+      // Material 3 decodes with the words and shift written across resets
+      traffic_on = 0;
+      wait_drained(20000);
+      traffic_materials = 4'b1000;
+      hit_gap_percent = 0;
+      traffic_on = 1;
+      wait_core(300);
+      traffic_on = 0;
+      wait_drained(20000);
+      reg_read(STATUS, data);
+      if (data != 0)
+        fail($sformatf("STATUS %h after the traffic drained", data));
+    endtask
+
+    // RESET_BOTH
+
+    task run_reset_both();
+      logic [255:0] value;
+      logic [255:0] old_word;
+      logic [255:0] readback;
+      logic [31:0] unused;
+      logic [31:0] data;
+      int word;
+      bit done;
+      setup(WEIGHTS_RANDOM, 0);
+      traffic_materials = 4'b0111;
+      hit_gap_percent = 10;
+      res_ready_percent = 80;
+      req_ready_percent = 80;
+      fill_latency = 2;
+      fill_latency_spread = 30;
+      traffic_on = 1;
+
+      // Together and overlapping, at the minimum lengths
+      for (int k = 0; k < 6; k++) begin
+        case (k)
+          0: fork pulse_core_reset(8, 0.3, 0.5); pulse_reg_reset(4, 0.3, 0.5); join
+          1: fork pulse_core_reset(8, 0.2, 0.5); begin #3.1; pulse_reg_reset(4, 0.5, 0.5); end join
+          2: fork begin #5.3; pulse_core_reset(8, 0.6, 0.5); end pulse_reg_reset(4, 0.1, 0.5); join
+          3: fork pulse_core_reset(40, 0.5, 0.5); begin #5.7; pulse_reg_reset(4, 0.4, 0.5); end join
+          4: fork begin #7.9; pulse_core_reset(8, 0.4, 0.5); end pulse_reg_reset(10, 0.2, 0.5); join
+          default: fork pulse_core_reset(8, 0.9, 0.1); pulse_reg_reset(4, 0.9, 0.1); join
+        endcase
+        core_reset_recover(k % 2 == 0, k % 4, traffic_materials);
+        wait_core(100);
+      end
+
+      // Both resets in each cycle of a slice-7 commit
+      for (int k = 0; k < 10; k++) begin
+        word = 16 * 3 + k;
+        old_word = store_copy[word];
+        value = random_wide(RNG_MAIN);
+        for (int s = 0; s < 7; s++)
+          reg_write(12'(8 * word + s), value[32*s +: 32]);
+        fork
+          host_access(1'b1, 12'(8 * word + 7), value[255:224], unused, done);
+          begin
+            repeat (k / 2) @(posedge clk_reg);
+            fork
+              pulse_reg_reset(4, (k % 2 != 0) ? 0.55 : 0.05, 0.5);
+              pulse_core_reset(8, 0.3, 0.5);
+            join
+          end
+        join
+        core_reset_recover(0, 0, traffic_materials);
+        read_word(word, readback);
+        if (readback === value) begin
+          staging_copy = value;
+          store_copy[word] = value;
+        end else if (readback !== old_word) begin
+          fail($sformatf("weight word %0d %h after both resets, expected %h or %h", word, readback, old_word, value));
+        end
+      end
+
+      // Material 3 decodes with what was read back
+      traffic_on = 0;
+      wait_drained(20000);
+      traffic_materials = 4'b1000;
+      program_materials(4'b1000);
+      hit_gap_percent = 0;
+      traffic_on = 1;
+      wait_core(300);
+      traffic_on = 0;
+      wait_drained(20000);
+      reg_read(STATUS, data);
+      if (data != 0)
+        fail($sformatf("STATUS %h after the traffic drained", data));
+    endtask
+
+    // HAZARDS
+
+    function int requests_for(logic [47:0] address);
+      return requests_by_tile.exists(address) ? requests_by_tile[address] : 0;
+    endfunction
+
+    task expect_requests(logic [47:0] address, int expected, string what);
+      if (requests_for(address) != expected)
+        fail($sformatf("%s: %0d requests for tile %h, expected %0d", what, requests_for(address), address, expected));
+    endtask
+
+    // Hits on fine tile (tile_u, tile_v) alone; coarse tile (1, 1) is kept cached.
+    function logic [63:0] fine_only(int m, int tile_u, int tile_v);
+      return new_hit(m, 4 * tile_u + 1 + random_below(RNG_MAIN, 2), 4 * tile_v + 1 + random_below(RNG_MAIN, 2), 5, 5);
+    endfunction
+
+    task run_hazards();
+      logic [47:0] tile;
+      longint start;
+      longint due;
+      int requests_before;
+      int set_u;
+      int set_v;
+      int row;
+      setup(WEIGHTS_RANDOM, 1);
+      fill_latency = 12;
+
+      // R1: four pinned tiles in fine set 0 and a fifth tile of that set
+      send(new_hit(0, 5, 5, 5, 5));
+      for (int t = 0; t < 4; t++)
+        send(fine_only(0, 4 * t, 0));
+      wait_drained(5000);
+      requests_before = request_count;
+      for (int n = 0; n < 8; n++)
+        send(fine_only(0, 4 * (n % 4), 0));
+      send(fine_only(0, 16, 0));
+      wait_drained(5000);
+      if (request_count - requests_before != 1)
+        fail($sformatf("R1: %0d requests, expected 1", request_count - requests_before));
+      expect_requests(fine_tile(0, 16, 0), 1, "R1");
+
+      // R3: back-to-back hits in one set, one of them taking the other's way as victim
+      for (int gap = 0; gap < 4; gap++) begin
+        set_u = 1 + gap % 3;
+        set_v = gap / 3 + 1;
+        row = 4 * (4 + gap) + set_v;
+        for (int w = 0; w < 4; w++) begin
+          send(fine_only(0, set_u + 4 * w, row));
+          wait_drained(5000);
+        end
+        requests_before = request_count;
+        send(fine_only(0, set_u + 16, row));
+        for (int n = 0; n < gap; n++)
+          wait_core(1);
+        send(fine_only(0, set_u, row));
+        send(fine_only(0, set_u + 4, row));
+        wait_drained(5000);
+        // B and C may each fetch again a tile that an allocate just took, but nothing else
+        if (request_count - requests_before > 3 || requests_for(fine_tile(0, set_u, row)) > 2
+            || requests_for(fine_tile(0, set_u + 4, row)) > 2)
+          fail($sformatf("R3 gap %0d: %0d requests, expected at most 3", gap, request_count - requests_before));
+        expect_requests(fine_tile(0, set_u + 16, row), 1, "R3");
+      end
+
+      // R3: a hit looked up around the cycle in which its tile completes, with and without a read stream
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) begin
+          for (int t = 0; t < 16; t++)
+            send(new_hit(1, 4 * (t % 4) + 1, 4 * (t / 4) + 1, 4 * (t % 4) + 1, 4 * (t / 4) + 1));
+          wait_drained(5000);
+          traffic_materials = 4'b0010;
+          traffic_cached = 1;
+          traffic_depth = 6;
+          traffic_on = 1;
+        end
+        for (int delta = -8; delta <= 8; delta++) begin
+          tile = fine_tile(0, 40 + delta + 20 * pass, 200 + 4 * (delta + 8) + pass);
+          start = cycle;
+          send(fine_only(0, 40 + delta + 20 * pass, 200 + 4 * (delta + 8) + pass));
+          while (requests_for(tile) == 0 && cycle - start < 500)
+            wait_core(1);
+          if (requests_for(tile) == 0)
+            fail($sformatf("completion pass %0d delta %0d: no request for tile %h", pass, delta, tile));
+          due = cycle + longint'(fill_latency + 1 + delta);
+          while (cycle < due)
+            wait_core(1);
+          send(fine_only(0, 40 + delta + 20 * pass, 200 + 4 * (delta + 8) + pass));
+          wait_core(60);
+          expect_requests(tile, 1, $sformatf("completion pass %0d delta %0d", pass, delta));
+        end
+        traffic_on = 0;
+        traffic_cached = 0;
+        traffic_depth = 1000;
+        wait_drained(5000);
+      end
+
+      // Two and three hits need one tile
+      for (int n = 2; n <= 3; n++) begin
+        tile = fine_tile(2, 80 + n, 300);
+        for (int i = 0; i < n; i++)
+          send(fine_only(2, 80 + n, 300));
+        wait_drained(5000);
+        expect_requests(tile, 1, "hits joining one request");
+      end
+
+      // Results of several hits ready at once leave in acceptance order
+      send(new_hit(3, 5, 5, 5, 5));
+      wait_drained(5000);
+      fill_latency = 80;
+      res_hold = 1;
+      send(fine_only(3, 90, 310));
+      for (int n = 0; n < 6; n++)
+        send(new_hit(3, 4 + random_below(RNG_MAIN, 3), 4 + random_below(RNG_MAIN, 3), 5, 5));
+      send(fine_only(3, 94, 310));
+      for (int n = 0; n < 4; n++)
+        send(new_hit(3, 4 + random_below(RNG_MAIN, 3), 4 + random_below(RNG_MAIN, 3), 5, 5));
+      wait_core(400);
+      res_hold = 0;
+      wait_drained(5000);
+      fill_latency = 12;
+
+      // R5, R8: core reset across hit transfers, at three phases of the cycle; hit port closed until enable
+      traffic_materials = 4'b0011;
+      hit_gap_percent = 0;
+      traffic_on = 1;
+      for (int k = 0; k < 3; k++) begin
+        wait_core(40);
+        pulse_core_reset(8, 0.05 + 0.45 * k, 0.5);
+        wait_core_ready();
+        wait_core(60);
+        program_materials(4'b1111);
+        reg_write(CTRL, 32'h1);
+      end
+
+      // R6: core reset while slice 7 of a weight word commits
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < 7; s++)
+          reg_write(12'(8 * (16 * 2 + k) + s), random_word(RNG_MAIN));
+        fork
+          reg_write(12'(8 * (16 * 2 + k) + 7), random_word(RNG_MAIN));
+          begin
+            @(posedge clk_reg);
+            #(reg_period_ns * (1 + 2 * k) + 0.3);
+            pulse_core_reset(8, 0.5, 0.5);
+          end
+        join
+        core_reset_recover(0, 0, 4'b1111);
+        expect_word(16 * 2 + k, "R6");
+      end
+      traffic_materials = 4'b0100;
+      wait_core(200);
+      traffic_on = 0;
+      wait_drained(5000);
+    endtask
+
+  endclass
+
+  test_steps steps;
+
+  // MAIN
+
+  initial begin : main
+    real watchdog_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    reg_phase_ns = 1.313 + 0.217 * real'(seed % 9);
+    for (int i = 0; i < 5; i++)
+      rng_state[i] = 64'h9E37_79B9_7F4A_7C15 * 64'(8 * seed + i + 1) ^ 64'h2545_F491_4F6C_DD1D;
+    for (int i = 0; i < 64; i++)
+      store_copy[i] = '0;
+    for (int m = 0; m < 4; m++) begin
+      shift_copy[m] = '0;
+      shift_plan[m] = '0;
+      shift_moving[m] = 0;
+      shift_before[m] = '0;
+      shift_after[m] = '0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      base_copy[i] = '0;
+      base_plan[i] = '0;
+    end
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(reg_phase_ns);
+        forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+      end
+    join_none
+
+    watchdog_ns = 400000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog: the run did not finish");
+        $finish;
+      end
+    join_none
+
+    // Power-on reset, both domains
+    repeat (12) @(posedge clk_core);
+    #(0.4 * period_ns);
+    rst_core_n = 1'b1;
+    @(posedge clk_reg);
+    #(0.6 * reg_period_ns);
+    rst_reg_n = 1'b1;
+    steps = new();
+    steps.wait_core_ready();
+    repeat (4) @(posedge clk_reg);
+    $display("test %s, seed %0d, core period %0.3f ns, register clock phase %0.3f ns", test_name, seed, period_ns, reg_phase_ns);
+
+    case (test_name)
+      "allhit": steps.run_allhit();
+      "allmiss": steps.run_allmiss();
+      "latency": steps.run_latency();
+      "virus": steps.run_virus();
+      "mixed": steps.run_mixed();
+      "regport": steps.run_regport();
+      "reset_core": steps.run_reset_core();
+      "reset_reg": steps.run_reset_reg();
+      "reset_both": steps.run_reset_both();
+      "hazards": steps.run_hazards();
+      default: fail($sformatf("no test named '%s'", test_name));
+    endcase
+
+    steps.wait_drained(20000);
+    if (inflight.size() != 0 || fill_jobs.size() != 0)
+      fail("hits or fills left at the end of the run");
+    $display("%0d hits, %0d results, %0d requests, %0d fill beats, %0d core cycles",
+             accepted_count, result_count, request_count, beat_count, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
