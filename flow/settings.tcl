@@ -6,6 +6,7 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
 set corner SS
+set timing_corners {SS FF}
 set site asap7sc7p5t
 
 # FLOORPLAN
@@ -51,3 +52,22 @@ set scan_chains 16
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_fanout 24
+
+# REPAIR
+# Flip-flops, latches and clock gates stay as synthesis and the scan swap left them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
+set setup_margin 0
+set area_per_period 20
+# Hold is repaired at FF to this slack on top of the 8 ps uncertainty, to cover extraction after routing.
+set hold_margin 10
+
+# CLOCK TREE
+# The tree is built of strong LVT buffers and estimated on M5, the layer that its trunks take. Skew stays within
+# the port registers' window of sign-off (30 ps at ASAP7), and the slew at every clock pin within 60 ps at SS.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 55
+set clock_cluster_size 24
+set clock_cluster_diameter 40

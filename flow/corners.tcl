@@ -1,0 +1,80 @@
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set top pattie_ndc
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# From the clock tree on, one session carries the slow corner for setup and the fast one for hold. The macros have
+# a typical view only, which serves both corners under its own derate.
+define_corners {*}$timing_corners
+foreach corner_name $timing_corners {
+  read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_SEQ_LVT_${corner_name}_nldm_220123.lib
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz
+    read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_name}_nldm_211120.lib.gz
+    read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_AO_${vt}_${corner_name}_nldm_211120.lib.gz
+    read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_OA_${vt}_${corner_name}_nldm_211120.lib.gz
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner_name $lib_dir/$master.lib
+  }
+}
+
+# LAYOUT VIEWS
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach master $macro_masters { read_lef $lef_dir/$master.lef }
+
+# Reads a saved stage with the functional constraints. The flow times scan_en as a live input, as at placement.
+proc read_stage {odb} {
+  global platform signal_layers clock_layers dont_use_cells
+  read_db $odb
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  source $platform/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which the drop analysis needs.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+}
+
+# Reads the constraints again once the tree is built, so that port budgets count from the mean clock arrival.
+proc constrain_built_tree {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
+# Every cell added since placement must sit on both supply nets.
+proc check_supplies {block} {
+  global_connect
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} { error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected" }
+    }
+  }
+}
+
+# One line of figures a stage, picked up by make and the run table.
+proc report_stage {stage} {
+  foreach corner_name $::timing_corners {
+    set setup [worst_slack -max -corner $corner_name]
+    set tns [total_negative_slack -max -corner $corner_name]
+    set hold [worst_slack -min -corner $corner_name]
+    puts [format "TIMING %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner_name $setup $tns $hold]
+  }
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr cells
+    set area [expr {$area + [$master getArea]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "TIMING %s cells %d, cell area %.1f um2" $stage $cells [expr {$area / double($dbu * $dbu)}]]
+}
