@@ -166,7 +166,7 @@ module pattie_ndc_tb;
   int last_latency = 0;
   bit record_results = 0;
   longint result_cycles [$];
-  real result_times [$];
+  real beat_times [$];
   logic [13:0] next_tag = 14'd1;
 
   // TRAFFIC SETTINGS
@@ -178,6 +178,7 @@ module pattie_ndc_tb;
   int fill_latency = 8;
   int fill_latency_spread = 0;
   bit res_hold = 0;
+  bit sinks_wait = 0;                        // ready only after valid is seen
   bit fill_pause = 0;
   bit spurious_beat = 0;
   bit spurious_in_port = 0;
@@ -286,7 +287,6 @@ module pattie_ndc_tb;
     result_count++;
     if (record_results) begin
       result_cycles.push_back(cycle);
-      result_times.push_back($realtime);
     end
   endtask
 
@@ -315,6 +315,8 @@ module pattie_ndc_tb;
 
   task automatic beat_taken();
     beat_count++;
+    if (record_results)
+      beat_times.push_back($realtime);
     if (spurious_in_port) begin
       spurious_in_port = 0;
       return;
@@ -467,8 +469,13 @@ module pattie_ndc_tb;
     end
 
     // Result and request sinks
-    res_ready <= !res_hold && chance(RNG_RES, res_ready_percent);
-    req_ready <= chance(RNG_REQ, req_ready_percent);
+    if (sinks_wait) begin
+      res_ready <= !res_hold && res_valid === 1'b1 && !res_taken && chance(RNG_RES, res_ready_percent);
+      req_ready <= req_valid === 1'b1 && !req_taken && chance(RNG_REQ, req_ready_percent);
+    end else begin
+      res_ready <= !res_hold && chance(RNG_RES, res_ready_percent);
+      req_ready <= chance(RNG_REQ, req_ready_percent);
+    end
 
     // Fill source, reset with the core
     if (rst_core_n !== 1'b1) begin
@@ -984,15 +991,17 @@ module pattie_ndc_tb;
       for (int n = 0; n < hits; n++)
         send(new_hit(n % 4, 8 * (n % 256) + 3, 4 * n + random_below(RNG_MAIN, 3),
                      4 * (n % 128) + random_below(RNG_MAIN, 3), 4 * (n / 128 + 8) + random_below(RNG_MAIN, 3)));
-      beats = beat_count;
       wait_drained(40000);
       record_results = 0;
       if (request_count - requests_before != 3 * hits)
         fail($sformatf("virus stream sent %0d requests, expected %0d", request_count - requests_before, 3 * hits));
-      if (result_times.size() == hits) begin
-        $display("FIGURE virus_start_ns %0.3f", result_times[12]);
-        $display("FIGURE virus_end_ns %0.3f", result_times[hits - 12]);
-        $display("virus: %0d fill beats in %0d cycles", beat_count - beats, result_cycles[hits - 1] - result_cycles[0]);
+
+      // Results leave in bursts behind a slow head, so the window is taken from the fill beats.
+      beats = beat_times.size();
+      if (beats == 12 * hits) begin
+        $display("FIGURE virus_start_ns %0.3f", beat_times[120]);
+        $display("FIGURE virus_end_ns %0.3f", beat_times[beats - 120]);
+        $display("virus: %0d fill beats in %0.1f ns", beats - 240, beat_times[beats - 120] - beat_times[120]);
       end
     endtask
 
@@ -1013,6 +1022,7 @@ module pattie_ndc_tb;
       traffic_hot_percent = 70;
       traffic_on = 1;
       while (accepted_count < 700) begin
+        sinks_wait = accepted_count > 350;
         wait_core(150 + random_below(RNG_MAIN, 250));
         res_hold = 1;
         wait_core(100 + random_below(RNG_MAIN, 200));
@@ -1020,6 +1030,7 @@ module pattie_ndc_tb;
       end
       traffic_on = 0;
       wait_drained(40000);
+      sinks_wait = 0;
       reg_read(STATUS, status);
       if (status != 0)
         fail($sformatf("STATUS %h after the traffic drained", status));
@@ -1657,6 +1668,7 @@ module pattie_ndc_tb;
 
   initial begin : main
     real watchdog_ns;
+    real core_high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
@@ -1677,8 +1689,13 @@ module pattie_ndc_tb;
       base_plan[i] = '0;
     end
 
+    // Half periods are rounded to 1 ps apart, so the period itself stays exact.
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
     fork
-      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      forever begin
+        #(period_ns - core_high_ns) clk_core = 1'b1;
+        #(core_high_ns) clk_core = 1'b0;
+      end
       begin
         #(reg_phase_ns);
         forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
