@@ -329,6 +329,29 @@ and a ready flag.
 - The lookup stage takes, in order: a ready hit, a retry, a new hit. While a
   retry request is set, no new hit is accepted.
 
+Rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models in the Pattie-NDC protocol models note found no fault in
+the rules above, and their writer had to settle these points, which the RTL
+follows:
+
+- The retry request clears when the lookup takes a retry, or when it is set
+  while no hit is marked for retry. A trigger in the same cycle wins over the
+  clear.
+- Free entries are counted at the start of the cycle, so an entry freed in a
+  cycle is reused from the next one.
+- The lookup priority is strict. A retiring result takes the record-buffer
+  read port, so a ready or retried hit waits that cycle, and a new hit waits
+  behind both.
+- The hit port register can refill in the cycle in which it is taken, so new
+  hits reach the compare on back-to-back cycles. The join correction exists
+  for exactly that case.
+- A retried hit whose taps all hit is treated as a first lookup. A ready hit
+  that finds the issue queue full is marked ready again.
+- A pin released and taken in the same cycle never reaches zero, so it
+  triggers no retry.
+
 Requests and fills
 ~~~~~~~~~~~~~~~~~~
 
