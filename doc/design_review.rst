@@ -157,3 +157,48 @@ Second review
        checkerboard; the IR analysis is fed only at those pads (plan,
        Power).
      - IR analysis of the power virus with the checkerboard pad list
+
+Protocol models
+---------------
+
+The messages model and the pipeline model (Pattie-NDC protocol models note)
+ran clean on the rules of the plan. Each rule that closes a finding was also
+switched off once, and the models then found the fault, so the checks can
+see it. The counterexamples became bench cases at the design's size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Without the victim correction, a hit one stage behind an allocate
+       uses a way that now holds another tile.
+     - serious
+     - Victim correction of the allocate stage (R3).
+     - pipeline model; ``hazards`` case P1
+   * - P2
+     - Without the join correction, two back-to-back hits on one missing
+       tile give two lines for one tile in a set.
+     - serious
+     - Join correction (R3).
+     - pipeline model; ``hazards`` case P2
+   * - P3
+     - Without the completion correction, a hit joins an entry that frees
+       in the same cycle and waits for it forever.
+     - serious
+     - Completion correction (R3, S2).
+     - pipeline model; ``hazards`` case P3, the third hit swept over the
+       cycles around the fourth beat
+   * - P4
+     - Without the retry on pin release, every way of a set is pinned, no
+       fill is outstanding and a hit marked for retry waits forever.
+     - serious
+     - Retry on pin release (R1).
+     - messages model; ``hazards`` case P4. The pipeline model reaches it
+       only at four slots, where the run with the retry in place did not
+       finish in 15 minutes and was left out.
