@@ -158,6 +158,7 @@ module pattie_ndc_tb;
   int requested [logic [47:0]];
   longint answered [logic [47:0]];
   int requests_by_tile [logic [47:0]];
+  logic [47:0] request_log [$];
 
   int accepted_count = 0;
   int result_count = 0;
@@ -293,6 +294,7 @@ module pattie_ndc_tb;
   task automatic take_request(logic [47:0] address);
     fill_job_t job;
     request_count++;
+    request_log.push_back(address);
     if (requests_by_tile.exists(address))
       requests_by_tile[address] = requests_by_tile[address] + 1;
     else
@@ -1516,6 +1518,53 @@ module pattie_ndc_tb;
         fail($sformatf("%s: %0d requests for tile %h, expected %0d", what, requests_for(address), address, expected));
     endtask
 
+    // Protocol cases: material 0, one fine tile, zero fractions, coarse u = v = 4
+    function logic [63:0] case_hit(int tile_u, int tile_v);
+      next_tag = next_tag + 14'd1;
+      return make_hit(next_tag, 2'd0, coordinate(4 * tile_u + 1, 0), coordinate(4 * tile_v + 1, 0),
+                      11'(coordinate(1, 0)), 11'(coordinate(1, 0)));
+    endfunction
+
+    // Each case starts from an empty cache with its coarse tile loaded.
+    task start_case();
+      wait_drained(2000);
+      reg_write(CTRL, 32'h0);
+      reg_write(CTRL, 32'h3);
+      send(case_hit(1, 1));
+      wait_drained(2000);
+    endtask
+
+    task end_case(string what);
+      int waited;
+      waited = 0;
+      while (hit_queue.size() > 0 || hit_valid === 1'b1 || inflight.size() > 0) begin
+        wait_core(1);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: hits not retired within 2000 cycles of the last one offered", what));
+          return;
+        end
+      end
+    endtask
+
+    // Set 0 holds (0,0), (4,0), (8,0) and (12,0), (0,0) least recently used, nothing pinned.
+    task fill_set_zero();
+      for (int t = 0; t < 4; t++) begin
+        send(case_hit(4 * t, 0));
+        end_case("set 0 fill");
+      end
+    endtask
+
+    task expect_case_requests(int first, int tile_u, int expected, string what);
+      int count;
+      count = 0;
+      for (int i = first; i < request_log.size(); i++)
+        if (request_log[i] == fine_tile(0, tile_u, 0))
+          count++;
+      if (count != expected)
+        fail($sformatf("%s: %0d requests for (%0d,0), expected %0d", what, count, tile_u, expected));
+    endtask
+
     // Hits on fine tile (tile_u, tile_v) alone; coarse tile (1, 1) is kept cached.
     function logic [63:0] fine_only(int m, int tile_u, int tile_v);
       return new_hit(m, 4 * tile_u + 1 + random_below(RNG_MAIN, 2), 4 * tile_v + 1 + random_below(RNG_MAIN, 2), 5, 5);
@@ -1523,6 +1572,7 @@ module pattie_ndc_tb;
 
     task run_hazards();
       logic [47:0] tile;
+      int first;
       longint start;
       longint due;
       int requests_before;
@@ -1532,19 +1582,55 @@ module pattie_ndc_tb;
       setup(WEIGHTS_RANDOM, 1);
       fill_latency = 12;
 
-      // R1: four pinned tiles in fine set 0 and a fifth tile of that set
-      send(new_hit(0, 5, 5, 5, 5));
-      for (int t = 0; t < 4; t++)
-        send(fine_only(0, 4 * t, 0));
-      wait_drained(5000);
-      requests_before = request_count;
+      // P2: two hits on one tile, back to back, on an empty cache
+      fill_latency = 40;
+      start_case();
+      first = request_log.size();
+      send(case_hit(0, 0));
+      send(case_hit(0, 0));
+      end_case("P2");
+      expect_case_requests(first, 0, 1, "P2");
+
+      // P1: the hit on (16,0) takes the way of (0,0) under a hit on (0,0)
+      start_case();
+      fill_set_zero();
+      first = request_log.size();
+      send(case_hit(16, 0));
+      send(case_hit(0, 0));
+      end_case("P1");
+      if (request_log.size() - first != 2 || request_log[first] != fine_tile(0, 16, 0)
+          || request_log[first + 1] != fine_tile(0, 0, 0))
+        fail($sformatf("P1: %0d requests after the set was filled, expected (16,0) then (0,0)",
+                       request_log.size() - first));
+
+      // P3: a third hit on (0,0) around the cycle in which its fourth beat is written
+      for (int offset = -8; offset <= 8; offset++) begin
+        start_case();
+        first = request_log.size();
+        send(case_hit(0, 0));
+        send(case_hit(4, 0));
+        while (request_log.size() == first)
+          wait_core(1);
+        due = cycle + longint'(fill_latency + 3 + offset - 2);
+        while (cycle < due)
+          wait_core(1);
+        send(case_hit(0, 0));
+        end_case($sformatf("P3 offset %0d", offset));
+        expect_case_requests(first, 0, 1, $sformatf("P3 offset %0d", offset));
+      end
+
+      // P4 and R1: every way of set 0 pinned, no fill outstanding, a fifth tile
+      start_case();
+      fill_set_zero();
+      first = request_log.size();
       for (int n = 0; n < 8; n++)
-        send(fine_only(0, 4 * (n % 4), 0));
-      send(fine_only(0, 16, 0));
-      wait_drained(5000);
-      if (request_count - requests_before != 1)
-        fail($sformatf("R1: %0d requests, expected 1", request_count - requests_before));
-      expect_requests(fine_tile(0, 16, 0), 1, "R1");
+        send(case_hit(4 * (n % 4), 0));
+      send(case_hit(16, 0));
+      end_case("P4");
+      if (request_log.size() - first != 1 || request_log[first] != fine_tile(0, 16, 0))
+        fail($sformatf("P4: %0d requests, expected one for (16,0)", request_log.size() - first));
+      expect_read(ERROR, 32'h0, "ERROR after the protocol cases");
+      fill_latency = 12;
 
       // R3: back-to-back hits in one set, one of them taking the other's way as victim
       for (int gap = 0; gap < 4; gap++) begin
@@ -1569,37 +1655,33 @@ module pattie_ndc_tb;
         expect_requests(fine_tile(0, set_u + 16, row), 1, "R3");
       end
 
-      // R3: a hit looked up around the cycle in which its tile completes, with and without a read stream
-      for (int pass = 0; pass < 2; pass++) begin
-        if (pass == 1) begin
-          for (int t = 0; t < 16; t++)
-            send(new_hit(1, 4 * (t % 4) + 1, 4 * (t / 4) + 1, 4 * (t % 4) + 1, 4 * (t / 4) + 1));
-          wait_drained(5000);
-          traffic_materials = 4'b0010;
-          traffic_cached = 1;
-          traffic_depth = 6;
-          traffic_on = 1;
-        end
-        for (int delta = -8; delta <= 8; delta++) begin
-          tile = fine_tile(0, 40 + delta + 20 * pass, 200 + 4 * (delta + 8) + pass);
-          start = cycle;
-          send(fine_only(0, 40 + delta + 20 * pass, 200 + 4 * (delta + 8) + pass));
-          while (requests_for(tile) == 0 && cycle - start < 500)
-            wait_core(1);
-          if (requests_for(tile) == 0)
-            fail($sformatf("completion pass %0d delta %0d: no request for tile %h", pass, delta, tile));
-          due = cycle + longint'(fill_latency + 1 + delta);
-          while (cycle < due)
-            wait_core(1);
-          send(fine_only(0, 40 + delta + 20 * pass, 200 + 4 * (delta + 8) + pass));
-          wait_core(60);
-          expect_requests(tile, 1, $sformatf("completion pass %0d delta %0d", pass, delta));
-        end
-        traffic_on = 0;
-        traffic_cached = 0;
-        traffic_depth = 1000;
-        wait_drained(5000);
+      // R3: a hit looked up around the cycle in which its tile completes, beside a read stream
+      for (int t = 0; t < 16; t++)
+        send(new_hit(1, 4 * (t % 4) + 1, 4 * (t / 4) + 1, 4 * (t % 4) + 1, 4 * (t / 4) + 1));
+      wait_drained(5000);
+      traffic_materials = 4'b0010;
+      traffic_cached = 1;
+      traffic_depth = 6;
+      traffic_on = 1;
+      for (int delta = -8; delta <= 8; delta++) begin
+        tile = fine_tile(0, 60 + delta, 201 + 4 * (delta + 8));
+        start = cycle;
+        send(fine_only(0, 60 + delta, 201 + 4 * (delta + 8)));
+        while (requests_for(tile) == 0 && cycle - start < 500)
+          wait_core(1);
+        if (requests_for(tile) == 0)
+          fail($sformatf("completion delta %0d: no request for tile %h", delta, tile));
+        due = cycle + longint'(fill_latency + 1 + delta);
+        while (cycle < due)
+          wait_core(1);
+        send(fine_only(0, 60 + delta, 201 + 4 * (delta + 8)));
+        wait_core(60);
+        expect_requests(tile, 1, $sformatf("completion delta %0d", delta));
       end
+      traffic_on = 0;
+      traffic_cached = 0;
+      traffic_depth = 1000;
+      wait_drained(5000);
 
       // Two and three hits need one tile
       for (int n = 2; n <= 3; n++) begin
