@@ -1,5 +1,5 @@
 # OWN CHECKS
-# Checks that the sign-off command does not make. Each prints CHECK lines and a PASS or FAIL line of its own.
+# The scan and SLVT checks take the final netlist once it exists. The simulator command SIM comes from the tools.
 CHECKS_DIR := build/checks
 CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final/$(TOP).v),$(BUILD)/final/$(TOP).v,$(BUILD)/place/placed.v)
 SLVT_MAX_PCT := 32
@@ -32,8 +32,7 @@ check-own:
 
 # BAD INPUTS
 # Each case feeds one check a wrong input in build/, and the check must fail on the item that the case is named
-# after: a netlist copy with one scan input rewired, an RTL copy with one reset removed, a threshold below the
-# measured SLVT share.
+# after.
 check-own-cases:
 	@mkdir -p $(CHECKS_DIR)/cases; failed=0; \
 	for case in tests/cases/check_scan/*.tcl; do \
