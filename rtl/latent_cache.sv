@@ -207,6 +207,6 @@ module latent_cache (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) !(fill_push && beat_valid == 4'hF));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fill_push && beat_valid == 4'hF));
 
 endmodule

@@ -202,6 +202,7 @@ module miss_unit (
   logic [4:0] entries_free;
   logic [4:0] tail_ptr;
   logic       victims_ok;
+  logic       retry_waiting;
   logic       lookup_first;
   logic       lookup_ready;
   logic       alloc_ok;
@@ -214,7 +215,10 @@ module miss_unit (
   assign victims_ok = (alloc_tap & ~victim_found) == 8'd0;
   assign lookup_first = lk_valid && lk_kind != KIND_READY;
   assign lookup_ready = lk_valid && lk_kind == KIND_READY;
-  assign alloc_ok = lookup_first && victims_ok && 5'(alloc_need) <= entries_free;
+  // Hits take new entries in age order: a new hit that needs entries yields
+  // while an older one waits for its retry.
+  assign alloc_ok = lookup_first && victims_ok && 5'(alloc_need) <= entries_free
+                    && (alloc_need == 4'd0 || lk_kind == KIND_RETRY || !retry_waiting);
   assign alloc_fail = lookup_first && !alloc_ok;
   assign all_hit = (lk_uniq & ~class_hit) == 8'd0;
 
@@ -631,6 +635,7 @@ module miss_unit (
   logic [1:0] relookups_in_flight;   // ready hits between plan and allocate
   logic       retry_any;
   logic       retry_event;
+  logic       retry_in_flight;       // a retry between plan and allocate
 
   assign retry_any = slot_retry != '0;
   assign plan_load = !lookup_rd_en || lookup_rd_grant;
@@ -638,7 +643,10 @@ module miss_unit (
   // A ready hit is planned only when the issue queue will have room for it,
   // so that re-lookups do not circle while the queue is full.
   assign plan_ready = plan_load && slot_ready != '0 && 3'(queue_count) + 3'(relookups_in_flight) < 3'd2;
-  assign plan_retry = plan_load && !plan_ready && retry_pending && retry_any;
+  // One retry at a time, so that a younger hit never takes the entries that
+  // the oldest one is waiting for.
+  assign plan_retry = plan_load && !plan_ready && retry_pending && retry_any && !retry_in_flight;
+  assign retry_waiting = retry_any || retry_in_flight;
   // Entries free in table order one cycle or more after their completion, so
   // a freed entry also sets the request.
   assign retry_event = fill_complete != 2'd0 || head_free || pin_zero;
@@ -648,7 +656,13 @@ module miss_unit (
       lookup_rd_en <= 1'b0;
       retry_pending <= 1'b0;
       relookups_in_flight <= 2'd0;
+      retry_in_flight <= 1'b0;
     end else begin
+      if (plan_retry) begin
+        retry_in_flight <= 1'b1;
+      end else if (lk_valid && lk_kind == KIND_RETRY) begin
+        retry_in_flight <= 1'b0;
+      end
       if (plan_load) begin
         lookup_rd_en <= plan_ready || plan_retry;
       end
@@ -731,9 +745,9 @@ module miss_unit (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !wait_dead);
-  assert property (@(posedge clk) disable iff (reset) !pin_wrap);
-  assert property (@(posedge clk) disable iff (reset) !lookup_ready || class_hit == 8'hFF);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !wait_dead);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !pin_wrap);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !lookup_ready || class_hit == 8'hFF);
   logic complete_wrong;
 
   always_comb begin
@@ -751,7 +765,7 @@ module miss_unit (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !complete_wrong);
-  assert property (@(posedge clk) disable iff (reset) credits <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !complete_wrong);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 2'd2);
 
 endmodule

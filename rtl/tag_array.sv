@@ -113,7 +113,7 @@ module tag_array #(
   end
 
   // A line is never valid and pending at once, and no tile sits in two ways of a set.
-  assert property (@(posedge clk) disable iff (reset) !duplicate_tag);
-  assert property (@(posedge clk) disable iff (reset) (line_valid & line_pending) == 64'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !duplicate_tag);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (line_valid & line_pending) == 64'd0);
 
 endmodule
