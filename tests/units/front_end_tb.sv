@@ -566,6 +566,22 @@ module front_end_tb;
       errors = errors + 1;
     end
 
+    // All-miss on a diagonal, so that every other hit reuses the same eight sets
+    coarse_cycles.delete();
+    fill_idle = 0;
+    fill_stall = 0;
+    for (int index = 0; index < 48; index++) begin
+      hit_queue.push_back(make_hit(index, index % 4, 4 * (8 * index + 403) + 2, 4 * (8 * index + 403) + 1,
+                                   4 * (8 * index + 3) + 3, 4 * (8 * index + 3)));
+    end
+    wait_until_count(40);
+    $display("fill port idle %0d stalled %0d cycles", fill_idle, fill_stall);
+    wait_idle(3000);
+    $display("FIGURE allmiss_diagonal_interval_x100 %0d", interval_x100(0, 47));
+    if (interval_x100(0, 47) > 3200) begin
+      errors = errors + 1;
+    end
+
     // All-hit throughput with a decoder taking a hit every 12 cycles
     credit_period = 12;
     coarse_cycles.delete();
