@@ -147,6 +147,7 @@ module pattie_ndc_tb;
   typedef struct packed {
     logic [63:0] hit;
     logic [79:0] expected;
+    logic [7:0]  expected_shift;
     logic [7:0]  alternate_shift;
     logic        has_alternate;
     logic [31:0] accept_cycle;
@@ -263,7 +264,8 @@ module pattie_ndc_tb;
       fail("hit accepted with 128 hits in flight");
     entry.hit = hit;
     entry.accept_cycle = 32'(cycle);
-    entry.expected = expected_for(hit, shift_moving[m] ? shift_after[m] : shift_copy[m]);
+    entry.expected_shift = shift_moving[m] ? shift_after[m] : shift_copy[m];
+    entry.expected = expected_for(hit, entry.expected_shift);
     entry.alternate_shift = shift_before[m];
     entry.has_alternate = shift_moving[m];
     inflight.push_back(entry);
@@ -278,8 +280,14 @@ module pattie_ndc_tb;
       return;
     end
     entry = inflight.pop_front();
-    if (data !== entry.expected && entry.has_alternate)
-      entry.expected = expected_for(entry.hit, entry.alternate_shift);
+    if (data !== entry.expected && entry.has_alternate) begin
+      if (data === expected_for(entry.hit, entry.alternate_shift))
+        entry.expected = data;
+      else if (data === expected_for(entry.hit, {entry.alternate_shift[7:4], entry.expected_shift[3:0]})
+               || data === expected_for(entry.hit, {entry.expected_shift[7:4], entry.alternate_shift[3:0]}))
+        fail($sformatf("result %0d decoded with the layer-1 shift of one SHIFT value and the layer-2 shift of the other, %h and %h",
+                       result_count, entry.expected_shift, entry.alternate_shift));
+    end
     if (data !== entry.expected)
       fail($sformatf("result %0d wrong: got %h, expected %h (hit %h accepted at cycle %0d)",
                      result_count, data, entry.expected, entry.hit, entry.accept_cycle));
@@ -1210,7 +1218,19 @@ module pattie_ndc_tb;
       res_ready_percent = 80;
       traffic_on = 1;
       load_material(0, WEIGHTS_RANDOM);
-      write_shift(2, 8'h96);
+
+      // SHIFT writes while the decoder holds hits of that material alone. Few hits are in
+      // flight, so none spans two writes.
+      traffic_depth = 3;
+      for (int m = 1; m < 4; m++) begin
+        traffic_materials = 4'(1 << m);
+        wait_core(200);
+        for (int k = 0; k < 12; k++) begin
+          write_shift(m, shift_copy[m] ^ 8'h11);
+          wait_core(100 + 7 * k);
+        end
+      end
+      traffic_depth = 1000;
       reg_write(12'(8 * 5 + 3), 32'hDEAD_BEEF);
       reg_write(12'(8 * 5 + 7), staging_copy[255:224]);
       traffic_on = 0;
