@@ -345,6 +345,14 @@ after ``rst_reg_n`` rises) the port accepts a new access only once the core
 has finished the old one, so the first ``reg_ack`` may come a few cycles
 later than usual. ``reg_rdata`` is not reset.
 
+The core also takes ``rst_reg_n`` through a synchronizer of its own, and it
+ignores the request flag while that copy of the reset lasts, from edge 3 of
+``clk_core`` after ``rst_reg_n`` falls to edge 3 after it rises. It takes no
+new access then and holds its acknowledge low, but an access that it took
+before is still finished whole. The register side has cleared the request
+flag by edge 3 of ``clk_reg``, before the shortest reset ends, so at power-up
+the core never acts on a request flag left at a random value.
+
 - Minimum length: 4 ``clk_reg`` cycles low.
 
 Both resets

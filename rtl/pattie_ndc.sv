@@ -46,6 +46,7 @@ module pattie_ndc (
   // RESETS
   logic reset_core;
   logic reset_reg;
+  logic reset_reg_core;  // rst_reg_n in the core domain
 
   reset_sync u_rst_core (
     .clk   (clk_core),
@@ -57,6 +58,12 @@ module pattie_ndc (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
     .reset (reset_reg)
+  );
+
+  reset_sync u_rst_reg_core (
+    .clk   (clk_core),
+    .rst_n (rst_reg_n),
+    .reset (reset_reg_core)
   );
 
   // CONFIGURATION AND STATUS
@@ -367,6 +374,7 @@ module pattie_ndc (
   reg_file u_reg_file (
     .clk            (clk_core),
     .reset          (reset_core),
+    .port_reset     (reset_reg_core),
     .port_req       (port_req),
     .port_we        (port_we),
     .port_addr      (port_addr),

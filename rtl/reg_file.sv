@@ -4,6 +4,7 @@ module reg_file #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,      // register-port reset, synchronized to clk
   input  logic         port_req,        // asynchronous, from reg_port
   input  logic         port_we,
   input  logic [11:0]  port_addr,
@@ -39,6 +40,10 @@ module reg_file #(
   // COMMAND
   // The command is copied once the request is seen, while reg_port holds it
   // still, so every other register here is enabled from the core side alone.
+  // No command is taken while the register port is in reset, because
+  // port_req is unknown at power-up until that reset clears it. The reset
+  // outlasts the clearing, so the flag is clean by the time the core sees the
+  // reset end.
 
   logic        capture;
   logic        command_valid;
@@ -46,7 +51,7 @@ module reg_file #(
   logic [11:0] command_addr;
   logic [31:0] command_wdata;
 
-  assign capture = request & ~core_ack & ~command_valid & ~wst_req;
+  assign capture = request & ~port_reset & ~core_ack & ~command_valid & ~wst_req;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,7 +97,9 @@ module reg_file #(
 
   // HANDSHAKE
   // A slice-7 write or a weight read holds its acknowledge until the store
-  // answers, so the host sees it only after the store write.
+  // answers, so the host sees it only after the store write. The acknowledge
+  // stays low while the register port is in reset, but a store access already
+  // started still finishes.
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -110,6 +117,9 @@ module reg_file #(
         core_ack <= 1'b1;
       end
       if (core_ack & ~request) begin
+        core_ack <= 1'b0;
+      end
+      if (port_reset) begin
         core_ack <= 1'b0;
       end
     end

@@ -7,18 +7,27 @@ module reg_port_tb;
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
 
+  // The power-up run starts from a random state, with the register clock at a random phase of the core clock.
+  bit  power_up = $test$plusargs("power_up");
+  real reg_phase = 1.3;
+
   always #0.4715 clk_core = ~clk_core;
 
   initial begin
-    #1.3;
+    if (power_up) begin
+      reg_phase = $urandom_range(4999) / 1000.0;
+    end
+    #(reg_phase);
     forever #2.5 clk_reg = ~clk_reg;
   end
 
   logic reset_core;
   logic reset_reg;
+  logic reset_reg_core;
 
   reset_sync u_rst_core (.clk(clk_core), .rst_n(rst_core_n), .reset(reset_core));
   reset_sync u_rst_reg (.clk(clk_reg), .rst_n(rst_reg_n), .reset(reset_reg));
+  reset_sync u_rst_reg_core (.clk(clk_core), .rst_n(rst_reg_n), .reset(reset_reg_core));
 
   // DESIGN
 
@@ -55,7 +64,7 @@ module reg_port_tb;
   );
 
   reg_file #(.MACS(32)) u_reg_file (
-    .clk(clk_core), .reset(reset_core),
+    .clk(clk_core), .reset(reset_core), .port_reset(reset_reg_core),
     .port_req, .port_we, .port_addr, .port_wdata, .core_ack, .core_rdata,
     .cfg_enable, .cfg_invalidate, .cfg_base, .cfg_shift,
     .stat_inflight, .stat_entries, .fill_error,
@@ -70,7 +79,7 @@ module reg_port_tb;
 
   logic [255:0] store [64];
   logic [255:0] loaded [64];
-  bit           checked [64];
+  bit           checked [64] = '{default: 1'b0};
   int           commits = 0;
 
   initial begin
@@ -109,12 +118,19 @@ module reg_port_tb;
     core_cycles <= core_cycles + 1;
   end
 
+  // The rules hold from the first release of the register-port reset, before which reg_ack may start at any value.
+  bit reg_released = 1'b0;
+
+  always @(posedge rst_reg_n) begin
+    reg_released <= 1'b1;
+  end
+
   always @(posedge clk_reg) begin
-    if (reg_ack && !ack_before && !req_before) begin
+    if (reg_released && reg_ack && !ack_before && !req_before) begin
       $display("BENCH FAIL reg_ack rose without reg_req at %0t", $time);
       errors++;
     end
-    if (!reg_ack && ack_before && req_before) begin
+    if (reg_released && !reg_ack && ack_before && req_before) begin
       $display("BENCH FAIL reg_ack fell while reg_req was high at %0t", $time);
       errors++;
     end
@@ -225,6 +241,94 @@ module reg_port_tb;
     abandon = 1'b0;
   endtask
 
+  // POWER-UP
+  // Both resets are held for exactly their minimum lengths from time 0, or in one run of four the core reset is
+  // held longer, so that the register side leaves reset while the core is still in it. Until the host first raises reg_req, the
+  // core must take no command and raise no acknowledge, and reg_ack must stay low once the port's reset has been
+  // released. Every command that the core takes later must be the one the host holds.
+
+  bit core_released = 1'b0;
+  bit host_started = 1'b0;
+
+  always @(posedge rst_core_n) begin
+    core_released <= 1'b1;
+  end
+
+  always @(posedge reg_req) begin
+    host_started <= 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    if (power_up && core_released && !host_started && (u_reg_file.command_valid || core_ack || wst_req)) begin
+      $display("BENCH FAIL core took a command before the first access at %0t", $time);
+      errors++;
+    end
+    if (power_up && core_released && host_started && u_reg_file.command_valid) begin
+      if (!reg_req || u_reg_file.command_addr !== reg_addr || u_reg_file.command_we !== reg_we) begin
+        $display("BENCH FAIL core took address %h while the host holds %h at %0t", u_reg_file.command_addr,
+                 reg_addr, $time);
+        errors++;
+      end
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (power_up && reg_released && !host_started && reg_ack) begin
+      $display("BENCH FAIL reg_ack high before the first access at %0t", $time);
+      errors++;
+    end
+  end
+
+  task automatic power_up_run();
+    int core_low;
+    int delay;
+
+    core_low = ($urandom % 4 == 0) ? 8 + $urandom_range(60) : 8;
+
+    // The design's assertions wait for the registers to leave their random state.
+    $assertoff(0, u_reg_port);
+    $assertoff(0, u_reg_file);
+    fork
+      begin
+        repeat (core_low) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge clk_reg);
+    $asserton(0, u_reg_port);
+    $asserton(0, u_reg_file);
+    @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+
+    // The first access starts in the first register cycle after the release, or up to 40 cycles later, and may
+    // find the core still in reset.
+    delay = ($urandom % 2 == 0) ? 0 : $urandom_range(40);
+    repeat (delay) @(negedge clk_reg);
+    if (cfg_enable !== 1'b0 || cfg_shift !== '0 || cfg_base !== '0) begin
+      $display("BENCH FAIL control registers changed before the first access");
+      errors++;
+    end
+    check_reg(12'h800, 32'd0, "CTRL after power-up");
+    write_reg(12'h805, 32'h0000_005a);
+    check_reg(12'h805, 32'h0000_005a, "SHIFT after power-up");
+    check_reg(12'h803, 32'd32, "CONFIG after power-up");
+    load_word(5, random_word());
+    check_word(5);
+    $display("power-up: register clock phase %0.3f ns, core reset %0d cycles, first access after %0d cycles", reg_phase,
+             core_low, delay);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
 
   bit traffic_done = 1'b0;
@@ -232,6 +336,11 @@ module reg_port_tb;
   int resets_reg = 0;
 
   initial begin
+    if (power_up) begin
+      power_up_run();
+      finish_run();
+    end
+
     repeat (4) @(negedge clk_reg);
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
@@ -363,13 +472,7 @@ module reg_port_tb;
     end
     check_word(61);
     $display("%0d commits, %0d core resets, %0d port resets", commits, resets_core, resets_reg);
-
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
 
   initial begin

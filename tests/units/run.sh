@@ -32,10 +32,40 @@ run_bench() {
   fi
 }
 
+# Runs a bench built by run_bench again, once a seed, from a random start state.
+run_seeds() {
+  local name=$1 count=$2
+  shift 2
+  local dir=$out/$name
+  local seeds=$dir/seeds
+  local failures=""
+  if [ ! -x "$dir/sim" ]; then
+    echo "FAIL $name random starts: the bench was not built"
+    failed=$((failed + 1))
+    return
+  fi
+  mkdir -p "$seeds"
+  for seed in $(seq 1 "$count"); do
+    "$dir/sim" +verilator+rand+reset+2 +verilator+seed+$seed "$@" > "$seeds/$seed.log" 2>&1
+    if [ "$(grep -v '^- ' "$seeds/$seed.log" | tail -1)" != "BENCH PASS" ]; then
+      failures="$failures $seed"
+    fi
+  done
+  if [ -z "$failures" ]; then
+    echo "PASS $name random starts: $count seeds $*"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name random starts: seeds$failures, see $seeds"
+    failed=$((failed + 1))
+  fi
+}
+
 # UNITS
 run_bench interp interp_tb "tests/units/interp_tb.sv rtl/interp.sv"
 run_bench rob rob_tb "tests/units/rob_tb.sv rtl/rob.sv rtl/sram_2p.sv rtl/clock_gate.sv"
-run_bench reg_port reg_port_tb "tests/units/reg_port_tb.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sync_bit.sv rtl/reset_sync.sv"
+run_bench reg_port reg_port_tb "tests/units/reg_port_tb.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sync_bit.sv rtl/reset_sync.sv" \
+  --x-initial unique
+run_seeds reg_port 200 +power_up
 run_bench mac_array_32 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv"
 run_bench mac_array_24 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv" -GMACS=24
 
