@@ -68,6 +68,7 @@ run_bench reg_port reg_port_tb "tests/units/reg_port_tb.sv rtl/reg_port.sv rtl/r
 run_seeds reg_port 200 +power_up
 run_bench mac_array_32 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv"
 run_bench mac_array_24 mac_array_tb "tests/units/mac_array_tb.sv rtl/mac_array.sv rtl/sram_weight.sv rtl/clock_gate.sv" -GMACS=24
+run_bench front_end front_end_tb "tests/units/front_end_tb.sv rtl/tag_array.sv rtl/coord_tag.sv rtl/miss_unit.sv rtl/latent_cache.sv rtl/sram_bank.sv rtl/record_buf.sv rtl/sram_2p.sv rtl/clock_gate.sv tb/macros/fakeram_256x64.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
