@@ -307,7 +307,8 @@ Resets
 ------
 
 Each reset is synchronized in its own clock domain with two flip-flops, and
-every register resets synchronously. Edges below are rising edges of the
+every register resets synchronously. The register-port reset is also
+synchronized into the core domain. Edges below are rising edges of the
 domain's clock, counted from the first one at which the reset input is seen
 at its new level (edge 1).
 

@@ -412,7 +412,11 @@ the request flag crosses through a ``sync_bit``; the read data is held in a
 core register while the acknowledge flag crosses back. Each reset is
 synchronized in its own domain by ``reset_sync`` (two flip-flops), and every
 register resets synchronously, because ASAP7 scan flip-flops have no reset
-pin. Reset effects and minimum lengths are in the interface note.
+pin. ``rst_reg_n`` is also synchronized into the core domain
+(``u_rst_reg_core``), and the core takes no request while it is asserted.
+Without that, a core that leaves reset before the ``clk_reg`` side has
+cleared its request flag at power-up would run a command with a random
+address. Reset effects and minimum lengths are in the interface note.
 
 Test
 ----

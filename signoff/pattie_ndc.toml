@@ -34,7 +34,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_reg_n"]
-reason = "asynchronous reset inputs, each taken by a two-flop synchronizer in its own domain"
+reason = "asynchronous reset inputs, each taken by a two-flop synchronizer in its own domain; rst_reg_n also by one in the core domain, which holds the core side of the register handshake idle"
 
 [[crossing]]
 scheme = "synchroniser"
