@@ -1,4 +1,5 @@
 source flow/settings.tcl
+if {[info exists ::env(CORNER)]} { set timing_corners [list $::env(CORNER)] }
 set flow_dir $::env(FLOW_DIR)
 set top pattie_ndc
 set_thread_count $::env(THREADS)

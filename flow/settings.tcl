@@ -71,3 +71,11 @@ set clock_max_skew 25
 set clock_max_slew 55
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+
+# ROUTING
+# M2 carries the rails' pin access and the cells' own pins, so it keeps half its tracks in hand; the upper layers
+# keep a fifth for the detailed router.
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# FINISH
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
