@@ -31,7 +31,8 @@ define stage
 	@grep -E '^(FLOORPLAN|SCAN|TIMING|CHECK)' $(BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow
+.PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow \
+  cts groute route final gds picture views lef liberty netlist spef sdc power-sources signoff
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -77,5 +78,77 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
 	$(MAKE) ci-flow
 
+# CLOCK TREE, ROUTING AND FINISH
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/tools.mk
+
+cts: place
+	$(call stage,cts,$(BUILD)/place/placed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/cts.tcl,$(call pnr_command,flow/cts.tcl),$(PNR_LOG_ERRORS))
+
+groute: cts
+	$(call stage,groute,$(BUILD)/cts/cts.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/groute.tcl flow/pin_access.tcl,\
+	  $(call pnr_command,flow/groute.tcl),$(PNR_LOG_ERRORS))
+
+route: groute
+	$(call stage,route,$(BUILD)/groute/groute.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/route.tcl,$(call pnr_command,flow/route.tcl),$(PNR_LOG_ERRORS))
+
+final: route
+	$(call stage,final,$(BUILD)/route/routed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/finish.tcl,$(call pnr_command,flow/finish.tcl),$(PNR_LOG_ERRORS))
+
+# The GDS merge and the picture run in KLayout and OpenROAD.
+gds: final
+	$(call stage,gds,$(BUILD)/final/$(TOP).def flow/merge_gds.py,\
+	  $(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds $(LAYOUT_LEFS),Traceback|cells without a layout)
+
+picture: final
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(BUILD) openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own corner, from a copy of the functional constraints without
+# the driving cell.
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/func.sdc: constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' constraints/common.sdc > $(VIEWS)/common.sdc
+	sed 's#constraints/common.sdc#$(VIEWS)/common.sdc#' constraints/func.sdc > $@
+
+lef: final
+	@mkdir -p $(VIEWS)
+	VIEW=lef $(call pnr_command,flow/views.tcl) > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+liberty: final $(VIEWS)/func.sdc
+	for corner in SS FF; do \
+	  CORNER=$$corner VIEW=lib $(call pnr_command,flow/views.tcl) > $(VIEWS)/lib_$$corner.log 2>&1 || { tail -20 $(VIEWS)/lib_$$corner.log; exit 1; }; \
+	done
+
+netlist spef: final
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
+
+sdc: liberty
+
+views: gds lef liberty netlist spef sdc
+	cp $(BUILD)/final/$(TOP).gds $(VIEWS)/
+	ls -l $(VIEWS)
+
+# The drop analysis is fed at the bumps that the floorplan placed. The committed list is written from them.
+power-sources: floorplan
+	python3 scripts/power_sources.py $(BUILD)/floorplan/power_sources.toml signoff/power_sources.toml
+
+# SIGN-OFF
+# The whole run from a clean checkout. Its verdict and the project's own checks are all run before make fails.
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 || status=1; \
+	$(call pnr_command,scripts/check_floorplan.tcl) > $(SIGNOFF_OUT).check_floorplan.log 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/floorplan/bumps.csv $(SIGNOFF_OUT)/ir_map.png || status=1; \
+	exit $$status
+
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/eq $(BUILD)/early
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/eq $(BUILD)/early \
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/views
