@@ -10,7 +10,7 @@ synth_command = THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(TOP
 
 # LAYOUT
 # pnr_command STEP runs flow/STEP.tcl with the flow's folders and the netlist in the environment.
-pnr_command = FLOW_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) $(PNR) $(1)
+pnr_command = FLOW_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) $(1)
 
 # A constraint that names nothing, or an exception left with an empty list, only warns in the timer. The flow
 # reads these messages of the layout tool as errors.
