@@ -79,7 +79,7 @@ ci:
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND FINISH
-LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/tools.mk
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/tools.mk tools/layout_hooks.tcl
 
 cts: place
 	$(call stage,cts,$(BUILD)/place/placed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/cts.tcl,$(call pnr_command,flow/cts.tcl),$(PNR_LOG_ERRORS))

@@ -3,6 +3,7 @@ if {[info exists ::env(CORNER)]} { set timing_corners [list $::env(CORNER)] }
 set flow_dir $::env(FLOW_DIR)
 set top pattie_ndc
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 # LIBRARIES
 # From the clock tree on, one session carries the slow corner for setup and the fast one for hold. The macros have

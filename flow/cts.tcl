@@ -8,9 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um; the trunks run on M5, at 19.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+build_clock_tree
 
 # MACRO CLOCKS
 # Each macro must take its clock from its own access gate, so that an idle macro draws no clock power.
@@ -54,9 +52,7 @@ report_clock_skew -hold
 constrain_built_tree
 estimate_parasitics -placement
 report_stage tree
-# The front end's lookup and allocate paths miss by a few percent, and the core has room, so the repair may spend
-# area on every end that can close.
-set_opt_config -area_per_period $area_per_period -close_reachable 1
+set_repair_effort
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -3,7 +3,7 @@ source flow/corners.tcl
 # DESIGN
 read_stage $flow_dir/cts/cts.odb
 constrain_built_tree
-set_opt_config -area_per_period $area_per_period -close_reachable 1
+set_repair_effort
 set block [ord::get_db_block]
 set out $flow_dir/groute
 source flow/pin_access.tcl
