@@ -134,6 +134,8 @@ module mac_array #(
   logic [6:0]   hidden [16];             // h, 0 to 127
   logic         hidden_write;
   logic [3:0]   hidden_shift;
+  logic [3:0]   hidden_next_output_shift;
+  logic [3:0]   hidden_output_shift;   // layer-2 shift of the hit whose h is held
   logic         output_write;
   logic [3:0]   output_shift;
   logic [6:0]   output_slot;
@@ -143,6 +145,7 @@ module mac_array #(
       for (int j = 0; j < 16; j++) begin
         hidden[j] <= hidden_value(hidden_sum[j], hidden_shift);
       end
+      hidden_output_shift <= hidden_next_output_shift;
     end
   end
 
@@ -299,6 +302,7 @@ module mac_array #(
       logic        acc_last;
       logic [1:0]  acc_material;
       logic [6:0]  acc_slot;
+      logic [3:0]  acc_output_shift;
 
       always_ff @(posedge clk) begin
         if (reset) begin
@@ -315,6 +319,7 @@ module mac_array #(
           acc_last <= mul_layer2 ? (mul_column == 3'd3) : (mul_column == 3'd7);
           acc_material <= mul_material;
           acc_slot <= mul_slot;
+          acc_output_shift <= hidden_output_shift;
           for (int n = 0; n < 32; n++) begin
             if (mul_layer2) begin
               product[n] <= $signed(weight_word[8*n +: 8]) * $signed({1'b0, hidden[4*mul_column[1:0] + n/8]});
@@ -345,9 +350,12 @@ module mac_array #(
       end
 
       assign hidden_write = acc_valid & ~acc_layer2 & acc_last;
+      // Both shifts of a hit come from one read of SHIFT at its hidden write,
+      // so a SHIFT write during the decode never mixes two values in one hit.
       assign hidden_shift = acc_shifts[3:0];
+      assign hidden_next_output_shift = acc_shifts[7:4];
       assign output_write = acc_valid & acc_layer2 & acc_last;
-      assign output_shift = acc_shifts[7:4];
+      assign output_shift = acc_output_shift;
       assign output_slot = acc_slot;
 
       always_ff @(posedge clk) begin
@@ -518,8 +526,8 @@ module mac_array #(
       logic        acc2_valid;
       logic        acc2_first;
       logic        acc2_last;
-      logic [1:0]  acc2_material;
       logic [6:0]  acc2_slot;
+      logic [3:0]  acc2_output_shift;
       logic [7:0]  l1_feature;
       logic [6:0]  l2_feature;
 
@@ -548,8 +556,8 @@ module mac_array #(
         if (mul2_valid) begin
           acc2_first <= (mul2_word == 2'd0) & (mul2_column == 2'd0);
           acc2_last <= (mul2_word == 2'd3) & (mul2_column == 2'd3);
-          acc2_material <= mul2_material;
           acc2_slot <= mul2_slot;
+          acc2_output_shift <= hidden_output_shift;
           for (int k = 0; k < 8; k++) begin
             product2[k] <= $signed(l2_weights[64*mul2_column + 8*k +: 8]) * $signed({1'b0, l2_feature});
           end
@@ -561,10 +569,8 @@ module mac_array #(
       logic signed [19:0] hidden_acc [16];
       logic signed [19:0] output_acc [8];
       logic [7:0] acc1_shifts;
-      logic [7:0] acc2_shifts;
 
       assign acc1_shifts = cfg_shift[8*acc1_material +: 8];
-      assign acc2_shifts = cfg_shift[8*acc2_material +: 8];
 
       always_comb begin
         for (int j = 0; j < 16; j++) begin
@@ -576,9 +582,11 @@ module mac_array #(
       end
 
       assign hidden_write = acc1_valid & acc1_last;
+      // Both shifts of a hit come from one read of SHIFT at its hidden write.
       assign hidden_shift = acc1_shifts[3:0];
+      assign hidden_next_output_shift = acc1_shifts[7:4];
       assign output_write = acc2_valid & acc2_last;
-      assign output_shift = acc2_shifts[7:4];
+      assign output_shift = acc2_output_shift;
       assign output_slot = acc2_slot;
 
       always_ff @(posedge clk) begin
