@@ -1,0 +1,83 @@
+Runs
+====
+
+One row a run of the layout flow, newest last. Slack is at SS for setup and at
+FF for hold unless noted, from the layout tool's own estimate or extraction
+up to the sign-off rows. Area is the standard-cell area without fillers and
+taps. Each run that decided something has its own record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - placement
+     - global placement, ideal clocks
+     - -20.9 ps
+     - -280.7 ps
+     - 23.4 ps (SS)
+     -
+     -
+     - 13,982
+     - place_1
+   * - tree, stock repair
+     - clock tree
+     - -43.9 ps
+     - -30,188 ps
+     - 10.0 ps
+     -
+     -
+     - 14,246
+     - tree_1
+   * - tree, area price 20
+     - clock tree
+     - -20.1 ps
+     - -75.0 ps
+     - 10.0 ps
+     -
+     -
+     - 14,308
+     - tree_1
+   * - global route
+     - global route, repaired
+     - -3.0 ps
+     - -7.2 ps
+     - 10.0 ps
+     - 0
+     -
+     - 14,417
+     - route_1
+   * - detailed route, turned buffers off track
+     - stopped at pin access
+     -
+     -
+     -
+     - 0
+     - DRT-0073, 210 pins
+     - 14,417
+     - route_1
+   * - detailed route and finish
+     - routed, filled, GDS
+     - -0.1 ps
+     - -0.1 ps
+     - 9.9 ps
+     - 0
+     - 509 (584 after finish)
+     - 14,551
+     - route_1
+   * - first sign-off (stopped, out of memory)
+     - sign-off timing, func and shift at SS
+     - 5.2 ps (func SS)
+     - 0
+     - 7.8 ps (func FF); -153.1 ps (shift SS)
+     - 0
+     - not reached
+     - 14,551
+     - signoff_1
