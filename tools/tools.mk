@@ -61,3 +61,7 @@ define eq_recipe
 	@cd $(EQ_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eq: FAIL (exit $$status; only 0 is a proof)"; exit 1; fi; echo "eq: PASS"
 endef
+
+# SIMULATION
+# The project's own scan shift and four-state reset checks run in the simulator.
+SIM := taskset -c $(CPUS) poppy sim -nospecify --threads $(THREADS)
