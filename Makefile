@@ -13,6 +13,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # STAGES
 # A stage runs again only when the content of one of its inputs changes; file dates do not count. The arguments
@@ -31,7 +32,7 @@ define stage
 	@grep -E '^(FLOORPLAN|SCAN|TIMING|CHECK)' $(BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow \
+.PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow model \
   cts groute route final gds picture views lef liberty netlist spef sdc power-sources signoff
 
 synth:
@@ -147,7 +148,13 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 || status=1; \
 	$(call pnr_command,scripts/check_floorplan.tcl) > $(SIGNOFF_OUT).check_floorplan.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/floorplan/bumps.csv $(SIGNOFF_OUT)/ir_map.png || status=1; \
+	$(MAKE) check-own CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
+
+# PROTOCOL MODELS
+# Murphi models of the miss protocol, outside CI (Debian package rumur).
+model:
+	bash model/murphi/run.sh
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/eq $(BUILD)/early \
