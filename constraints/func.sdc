@@ -52,9 +52,10 @@ set_output_delay {*}$reg -max 1500 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets are asynchronous inputs, each taken by a two-stage synchronizer in its own domain. The bound keeps
-# the synchronizer's first stage within one core period of the pin, and hold has no meaning for an asynchronous
-# edge. The zero input delay only gives the timer a start for the bound.
+# Both resets are asynchronous inputs, each taken by a two-stage synchronizer in its own domain, and rst_reg_n also
+# by one in the core domain, which keeps the core side of the register handshake idle. The bound keeps every
+# synchronizer's first stage within one core period of the pin, and hold has no meaning for an asynchronous edge.
+# The zero input delay only gives the timer a start for the bound.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
