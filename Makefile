@@ -86,7 +86,7 @@ cts: place
 	$(call stage,cts,$(BUILD)/place/placed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/cts.tcl,$(call pnr_command,flow/cts.tcl),$(PNR_LOG_ERRORS))
 
 groute: cts
-	$(call stage,groute,$(BUILD)/cts/cts.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/groute.tcl flow/pin_access.tcl,\
+	$(call stage,groute,$(BUILD)/cts/cts.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/groute.tcl,\
 	  $(call pnr_command,flow/groute.tcl),$(PNR_LOG_ERRORS))
 
 route: groute

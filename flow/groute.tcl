@@ -6,7 +6,6 @@ constrain_built_tree
 set_repair_effort
 set block [ord::get_db_block]
 set out $flow_dir/groute
-source flow/pin_access.tcl
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_layer_adjustment {

@@ -76,11 +76,13 @@ foreach index {0 1 2 3 4 5 6 7} {
 puts [format "FLOORPLAN bank block at x %.3f, y %.3f, channels %.3f um" $block_west $block_south $channel]
 
 # TWO-PORT BUFFERS
-# Both lie on their side in the west corners, flush with the core edges, pins turned towards the logic: the record
-# buffer under the north edge beside the hit pins, the reorder buffer on the south edge beside the result pins.
+# Both stand upright like the banks, flush with the west core edge, and mirrored so that their pin edge faces east
+# into the logic: the record buffer in the north-west corner beside the hit pins and the tag lookup, the reorder
+# buffer in the south-west corner beside the result pins. Turned on their side, their M4 supply rails ended between
+# pins 144 nm apart, and the router could not leave those pins cleanly.
 lassign [master_size $record_store] store_width store_height
-place_at $record_store $core_west [snap [expr {$core_north - $store_width}] $grid_y] R90
-place_at $rob_store $core_west $core_south R270
+place_at $record_store $core_west [snap [expr {$core_north - $store_height}] $grid_y] MY
+place_at $rob_store $core_west $core_south MY
 
 # WEIGHT STORE
 # East end of the south arm, flush with the east and south core edges, its pin edge facing west into the array.

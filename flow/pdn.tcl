@@ -26,19 +26,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The macros take their supply on M4 rails. Upright macros get M5 straps across their rails, joined to the core
-# grid's M6. Macros turned on their side have upright rails, so they get M6 straps, reached by stacked vias
-# from M4 and joined to the core grid's M7.
-define_pdn_grid -name macros_upright -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo $macro_halo \
+# Every macro stands upright and takes its supply on horizontal M4 rails. M5 straps cross the rails and join the
+# core grid's M6.
+define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo $macro_halo \
   -voltage_domains CORE
-add_pdn_stripe -grid macros_upright -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
-add_pdn_connect -grid macros_upright -layers {M4 M5}
-add_pdn_connect -grid macros_upright -layers {M5 M6}
-
-define_pdn_grid -name macros_turned -macro -cells $macro_masters -orient {R90 R270 MXR90 MYR90} -halo $macro_halo \
-  -voltage_domains CORE
-add_pdn_stripe -grid macros_turned -layer M6 -width 0.288 -pitch 2.16 -offset 1.08
-add_pdn_connect -grid macros_turned -layers {M4 M6}
-add_pdn_connect -grid macros_turned -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

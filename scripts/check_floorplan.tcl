@@ -98,10 +98,9 @@ foreach inst [$block getInsts] {
     set want [expr {($index / 2) % 2 == 0 ? "east" : "west"}]
   } elseif {[string match u_mac_array.* $name]} {
     set want west
-  } elseif {[string match u_record_buf.* $name]} {
-    set want south
   } else {
-    set want north
+    # both two-port buffers stand on the west edge, facing the logic
+    set want east
   }
   verdict [expr {$edge eq $want}] macro_orientation "$name pins face $edge (wanted $want)"
 }
