@@ -1545,12 +1545,13 @@ module pattie_ndc_tb;
                       11'(coordinate(1, 0)), 11'(coordinate(1, 0)));
     endfunction
 
-    // Each case starts from an empty cache with its coarse tile loaded.
-    task start_case();
+    // Each case starts from an empty cache with its coarse tile loaded, by a hit on a fine tile
+    // outside the case's sets.
+    task start_case(int tile_u = 1, int tile_v = 1);
       wait_drained(2000);
       reg_write(CTRL, 32'h0);
       reg_write(CTRL, 32'h3);
-      send(case_hit(1, 1));
+      send(case_hit(tile_u, tile_v));
       wait_drained(2000);
     endtask
 
@@ -1583,6 +1584,58 @@ module pattie_ndc_tb;
           count++;
       if (count != expected)
         fail($sformatf("%s: %0d requests for (%0d,0), expected %0d", what, count, tile_u, expected));
+    endtask
+
+    // Tiles A to F of one set are (set % 4 + 4k, set / 4), k = 0 to 5.
+    task check_set(int set);
+      int first;
+      int tile_v;
+      logic [47:0] tiles [6];
+      tile_v = set / 4;
+      for (int k = 0; k < 6; k++)
+        tiles[k] = fine_tile(0, set % 4 + 4 * k, tile_v);
+      start_case((set % 4 + 2) % 4, 8);
+      first = request_log.size();
+
+      // A by two hits that join, then B, C and D alone: A is least recently used
+      fill_latency = 40;
+      send(case_hit(set % 4, tile_v));
+      send(case_hit(set % 4, tile_v));
+      end_case("set fill");
+      fill_latency = 4;
+      for (int k = 1; k < 4; k++) begin
+        send(case_hit(set % 4 + 4 * k, tile_v));
+        end_case("set fill");
+      end
+
+      // After a touch of A, E takes the way of B. C and D stay.
+      send(case_hit(set % 4, tile_v));
+      end_case("set LRU");
+      send(case_hit(set % 4 + 16, tile_v));
+      end_case("set LRU");
+      for (int k = 2; k < 4; k++) begin
+        send(case_hit(set % 4 + 4 * k, tile_v));
+        end_case("set LRU");
+      end
+
+      // A is now least recently used but pinned behind a decoder backlog on C and D, so F takes E.
+      for (int n = 0; n < 6; n++)
+        send(case_hit(set % 4 + 8 + 4 * (n % 2), tile_v));
+      send(case_hit(set % 4, tile_v));
+      send(case_hit(set % 4 + 20, tile_v));
+      end_case("set pins");
+      for (int k = 0; k < 6; k++)
+        if (k != 1 && k != 4) begin
+          send(case_hit(set % 4 + 4 * k, tile_v));
+          end_case("set pins");
+        end
+
+      if (request_log.size() - first != 6)
+        fail($sformatf("set %0d: %0d requests, expected A to F once each", set, request_log.size() - first));
+      else
+        for (int k = 0; k < 6; k++)
+          if (request_log[first + k] != tiles[k])
+            fail($sformatf("set %0d: request %0d is %h, expected %h", set, k, request_log[first + k], tiles[k]));
     endtask
 
     // Hits on fine tile (tile_u, tile_v) alone; coarse tile (1, 1) is kept cached.
@@ -1650,6 +1703,10 @@ module pattie_ndc_tb;
       if (request_log.size() - first != 1 || request_log[first] != fine_tile(0, 16, 0))
         fail($sformatf("P4: %0d requests, expected one for (16,0)", request_log.size() - first));
       expect_read(ERROR, 32'h0, "ERROR after the protocol cases");
+
+      // Every fine set: a join on its first way, the LRU victim, and a pinned LRU line kept
+      for (int set = 0; set < 16; set++)
+        check_set(set);
       fill_latency = 12;
 
       // R3: back-to-back hits in one set, one of them taking the other's way as victim
