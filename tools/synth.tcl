@@ -40,8 +40,10 @@ read_rtl -top $top $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
+# The netlist is built for 860 ps, not the 943 ps clock. The miss unit's retry path and the decoder's accumulate
+# came out about 110 ps slower after placement and the clock tree's derate than the synthesis estimate.
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -period 860 -stages $out_dir/stages
 write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
