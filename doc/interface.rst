@@ -177,14 +177,18 @@ The register port is a four-phase handshake on ``clk_reg``:
 1. The host drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises
    ``reg_req``. It holds all four until it sees ``reg_ack`` high.
 2. The block performs the access in the core domain and raises ``reg_ack``.
-   For a read, ``reg_rdata`` is valid from the same edge until ``reg_ack``
-   falls.
+   For a read, ``reg_rdata`` is valid from the same edge. It keeps the
+   data of the last read until the next read is acknowledged, and a write
+   leaves it unchanged.
 3. The host drops ``reg_req``. The block then drops ``reg_ack``. The host may
    raise ``reg_req`` for the next access once it sees ``reg_ack`` low.
 
 The block never raises ``reg_ack`` unless ``reg_req`` is high, and a raised
 ``reg_ack`` stays high until ``reg_req`` is low. An access takes about six
-``clk_reg`` cycles. Addresses count 32-bit registers.
+``clk_reg`` cycles. A write takes effect in the core before ``reg_ack``
+rises. The host holds ``reg_req`` low while it asserts ``rst_reg_n``.
+Addresses count 32-bit registers. A base register may hold any byte
+address, and the request address wraps modulo 2^48.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +300,8 @@ Order where requests meet
        again
      - The result goes first. The lookup waits.
    * - Register write during traffic
-     - ``SHIFT`` and ``CTRL.enable`` take effect within two core cycles of
-       the access. ``BASE`` writes and ``invalidate`` are refused (see above).
+     - ``SHIFT`` and ``CTRL.enable`` take effect before ``reg_ack`` rises,
+       and ``hit_ready`` follows ``enable`` one core cycle later. ``BASE`` writes and ``invalidate`` are refused (see above).
    * - A fill beat with no request outstanding
      - Dropped, ``ERROR.fill`` set.
    * - Results of several hits ready at once
