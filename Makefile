@@ -74,9 +74,10 @@ early: place
 
 ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early
 
-# Landing checks: the sign-off checks of the sources and testbench, then the flow through global placement.
+# Landing checks: the sign-off checks of the sources and testbench with coverage and mutants, then the flow
+# through global placement.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND FINISH
