@@ -18,7 +18,7 @@ cells are:
      - registers
    * - ``miss_unit``
      - 42,006
-     - wait vectors (128 x 24), pin counts (128 x 8), slot flags, request table
+     -
    * - ``mac_array``, 32 MACs
      - 15,996
      - 1,786
@@ -44,7 +44,8 @@ cells are:
      - 248
      - 82
 
-The miss unit is the plan's largest miss. Its wait vectors, pin counters and
+Register counts were taken only for the back-end units. The miss unit is the
+plan's largest miss. Its wait vectors, pin counters and
 the oldest-first selects over 128 slots take about 42,000 cells against the
 plan's 19,000 for the tag arrays, pins and request table together.
 
