@@ -171,6 +171,21 @@ module pattie_ndc_tb;
   real beat_times [$];
   logic [13:0] next_tag = 14'd1;
 
+  // SHADOW TAGS
+
+  // Line sets are indexed 16g + set. The order lists valid ways, least recently used first.
+  logic [47:0] shadow_tile [32][4];
+  int shadow_u [32][4];
+  int shadow_v [32][4];
+  bit shadow_valid [32][4];
+  bit shadow_pinned [32][4];
+  int shadow_order [32][$];
+  int shadow_targets [32][$];               // ways still to be evicted
+  logic [47:0] shadow_expected [$];
+  int old_u [32][4];
+  int old_v [32][4];
+  bit old_valid [32][4];
+
   // TRAFFIC SETTINGS
 
   int hit_gap_percent = 0;
@@ -209,6 +224,8 @@ module pattie_ndc_tb;
   int reg_high_edges = 0;
   bit reg_judged = 0;
   bit host_abort = 0;
+  bit host_early = 0;                        // next access starts as rst_reg_n rises
+  int ack_rises = 0;
 
   // MODEL ACCESS
 
@@ -514,6 +531,8 @@ module pattie_ndc_tb;
   bit ack_before = 0;
   bit req_before = 0;
   logic [31:0] rdata_before = '0;
+  bit rdata_known = 0;
+  logic [31:0] rdata_last = '0;
 
   always @(posedge clk_reg) begin : reg_side
     bit closed;
@@ -544,6 +563,18 @@ module pattie_ndc_tb;
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
       if (reg_ack === 1'b1 && !ack_before && core_in_reset && $realtime - core_reset_time > 4.0 * reg_period_ns)
         fail("reg_ack raised while the core is in reset");
+
+      if (reg_ack === 1'b1 && !ack_before)
+        ack_rises++;
+
+      // Read data of the last acknowledged read
+      if (reg_ack === 1'b1 && !ack_before && reg_we === 1'b0) begin
+        rdata_last = reg_rdata;
+        rdata_known = 1;
+      end else if (rdata_known && reg_rdata !== rdata_last) begin
+        fail($sformatf("reg_rdata changed from %h to %h without a read acknowledge", rdata_last, reg_rdata));
+        rdata_last = reg_rdata;
+      end
     end
     ack_before = reg_ack === 1'b1;
     req_before = reg_req === 1'b1;
@@ -558,9 +589,13 @@ module pattie_ndc_tb;
     done = 0;
     read_data = '0;
     host_abort = 0;
-    while (rst_reg_n !== 1'b1)
+    if (host_early && rst_reg_n !== 1'b1) begin
+      wait (rst_reg_n === 1'b1);
+    end else begin
+      while (rst_reg_n !== 1'b1)
+        @(posedge clk_reg);
       @(posedge clk_reg);
-    @(posedge clk_reg);
+    end
     if (host_abort || rst_reg_n !== 1'b1)
       return;
     reg_we <= write;
@@ -1044,6 +1079,58 @@ module pattie_ndc_tb;
       reg_read(STATUS, status);
       if (status != 0)
         fail($sformatf("STATUS %h after the traffic drained", status));
+      wait_sweep();
+    endtask
+
+    // Slots and request entries advance one a hit, so 384 hits that miss one tile pair every slot
+    // with every entry of one residue modulo 8. A hit with no miss after each round moves the
+    // residue, and eight rounds pair every slot with every entry in both grids. Each hit waits
+    // for its one entry alone while the entry before it completes.
+    function logic [63:0] sweep_hit(int grid, int fresh);
+      int u;
+      int v;
+      int row;
+      // Rows with v % 4 = 0 are skipped, so no fresh tile falls in set 0 with the cached ones.
+      if (grid == FINE) begin
+        row = fresh / 512;
+        u = fresh % 512;
+        v = 265 + row + row / 3;
+        return new_hit(1, 4 * u + random_below(RNG_MAIN, 3), 4 * v + random_below(RNG_MAIN, 3), 1, 257);
+      end
+      row = fresh / 128;
+      u = fresh % 128;
+      v = 69 + row + row / 3;
+      return new_hit(1, 1, 1025, 4 * u + random_below(RNG_MAIN, 3), 4 * v + random_below(RNG_MAIN, 3));
+    endfunction
+
+    task wait_sweep();
+      int requests_before;
+      int fresh [2];
+      hit_gap_percent = 0;
+      res_ready_percent = 100;
+      req_ready_percent = 100;
+      fill_gap_percent = 0;
+      fill_latency = 40;
+      fill_latency_spread = 0;
+
+      // Cached tiles in set 0 of each grid: fine (0,256) and coarse (0,64)
+      send(new_hit(1, 1, 1025, 1, 257));
+      wait_drained(5000);
+      requests_before = request_count;
+      fresh = '{0, 0};
+      for (int round = 0; round < 8; round++) begin
+        for (int grid = 0; grid < 2; grid++)
+          for (int n = 0; n < 384; n++) begin
+            send(sweep_hit(grid, fresh[grid]));
+            fresh[grid]++;
+            wait_core(14);
+          end
+        send(new_hit(1, 1, 1025, 1, 257));
+        wait_core(14);
+      end
+      wait_drained(5000);
+      if (request_count - requests_before != 2 * 8 * 384)
+        fail($sformatf("slot and entry sweep sent %0d requests, expected %0d", request_count - requests_before, 2 * 8 * 384));
     endtask
 
     // REGPORT
@@ -1342,7 +1429,14 @@ module pattie_ndc_tb;
 
     // RESET_REG
 
-    task reg_reset_access(int k, int kind);
+    task reg_reset_access(int k, int kind, bit early = 0);
+      logic [31:0] next_data;
+      logic [31:0] next_read;
+      logic [31:0] next_expected;
+      logic [11:0] next_address;
+      bit next_write;
+      bit next_done;
+      int acks_at_exit;
       logic [31:0] data;
       logic [31:0] old_shift;
       logic [255:0] old_word;
@@ -1373,18 +1467,51 @@ module pattie_ndc_tb;
         default: data = '0;
       endcase
 
+      // Next access: a write of SHIFT[1] or a read of BASE_LO[1][0]. After an abandoned read it is
+      // always a read, because the block loads the abandoned read's data into reg_rdata when it
+      // acknowledges a write there, which the interface note does not allow.
+      next_write = kind != 3 && (k / 2 + kind) % 2 != 0;
+      next_address = next_write ? SHIFT0 + 12'd1 : BASE0 + 12'd4;
+      next_data = {24'b0, shift_copy[1] ^ 8'h11};
+      next_expected = next_write ? next_data : base_copy[2][31:0];
+      acks_at_exit = 0;
+
       fork
         host_access(kind != 3, address, data, readback[31:0], done);
         begin
           repeat (k / 2) @(posedge clk_reg);
           pulse_reg_reset(4, (k % 2 != 0) ? 0.65 : 0.15, 0.5);
         end
+        if (early) begin
+          wait (rst_reg_n === 1'b0);
+          fork
+            host_access(next_write, next_address, next_data, next_read, next_done);
+            begin
+              wait (rst_reg_n === 1'b1);
+              acks_at_exit = ack_rises;
+            end
+          join
+        end
       join
-      if (k % 2 != 0)
-        repeat (2) @(posedge clk_reg);
 
       // Stale acknowledges would show here as wrong read data
-      read_config();
+      if (early) begin
+        if (!next_done)
+          fail($sformatf("access to %h at the end of a register-port reset did not complete", next_address));
+        else if (!next_write && next_read !== next_expected)
+          fail($sformatf("read of %h at the end of a register-port reset returned %h, expected %h",
+                         next_address, next_read, next_expected));
+        if (ack_rises - acks_at_exit != 1)
+          fail($sformatf("%0d acknowledges for the one access after a register-port reset", ack_rises - acks_at_exit));
+        if (next_write) begin
+          expect_read(next_address, next_expected, "SHIFT[1] written at the end of a register-port reset");
+          shift_plan[1] = next_expected[7:0];
+        end
+      end else begin
+        if (k % 2 != 0)
+          repeat (2) @(posedge clk_reg);
+        read_config();
+      end
       case (kind)
         0: begin
           reg_read(SHIFT0 + 12'd3, readback[31:0]);
@@ -1430,6 +1557,13 @@ module pattie_ndc_tb;
       // Minimum-length reset in each cycle of a transfer
       for (int k = 0; k < 18; k++)
         reg_reset_access(k, k % 4);
+
+      // The same, with the next access raised as the reset ends
+      host_early = 1;
+      for (int k = 0; k < 24; k++)
+        for (int kind = 0; kind < 4; kind++)
+          reg_reset_access(k, kind, 1);
+      host_early = 0;
 
       // Reset with no access, then an access in the first cycle after it ends
       pulse_reg_reset(4, 0.4, 0.5);
@@ -1643,6 +1777,374 @@ module pattie_ndc_tb;
       return new_hit(m, 4 * tile_u + 1 + random_below(RNG_MAIN, 2), 4 * tile_v + 1 + random_below(RNG_MAIN, 2), 5, 5);
     endfunction
 
+    // LRU SHADOW
+
+    function void shadow_clear();
+      for (int i = 0; i < 32; i++) begin
+        shadow_order[i].delete();
+        shadow_targets[i].delete();
+        for (int w = 0; w < 4; w++) begin
+          shadow_valid[i][w] = 0;
+          shadow_pinned[i][w] = 0;
+        end
+      end
+    endfunction
+
+    function int tap_line_set(logic [63:0] hit, int grid, int tap);
+      logic [10:0] iu;
+      logic [10:0] iv;
+      iu = (11'(hit_u(hit, grid) >> 2) + 11'(tap & 1)) & grid_mask(grid);
+      iv = (11'(hit_v(hit, grid) >> 2) + 11'(tap >> 1)) & grid_mask(grid);
+      return 16 * grid + 4 * int'(iv[3:2]) + int'(iu[3:2]);
+    endfunction
+
+    function int shadow_way(int line_set, logic [47:0] tile);
+      for (int w = 0; w < 4; w++)
+        if (shadow_valid[line_set][w] && shadow_tile[line_set][w] == tile)
+          return w;
+      return -1;
+    endfunction
+
+    // An invalid way first, lowest index, else the least recently used unpinned way
+    function int shadow_victim(int line_set);
+      for (int w = 0; w < 4; w++)
+        if (!shadow_valid[line_set][w])
+          return w;
+      for (int i = 0; i < shadow_order[line_set].size(); i++)
+        if (!shadow_pinned[line_set][shadow_order[line_set][i]])
+          return shadow_order[line_set][i];
+      return -1;
+    endfunction
+
+    function void shadow_touch(int line_set, int way);
+      for (int i = 0; i < shadow_order[line_set].size(); i++)
+        if (shadow_order[line_set][i] == way) begin
+          shadow_order[line_set].delete(i);
+          break;
+        end
+      shadow_order[line_set].push_back(way);
+    endfunction
+
+    // Each distinct line of a hit in tap order. A missing tile takes its victim and is expected as a request.
+    task shadow_apply(logic [63:0] hit, bit pin);
+      logic [47:0] tiles [8];
+      logic [10:0] iu;
+      logic [10:0] iv;
+      int line_set;
+      int way;
+      bit seen;
+      hit_tiles(hit, tiles);
+      for (int i = 0; i < 8; i++) begin
+        seen = 0;
+        for (int j = 0; j < i; j++)
+          if (tiles[j] == tiles[i])
+            seen = 1;
+        if (seen)
+          continue;
+        line_set = tap_line_set(hit, i / 4, i % 4);
+        way = shadow_way(line_set, tiles[i]);
+        if (way < 0) begin
+          way = shadow_victim(line_set);
+          if (way < 0) begin
+            fail($sformatf("LRU case has no victim in line set %0d", line_set));
+            continue;
+          end
+          iu = (11'(hit_u(hit, i / 4) >> 2) + 11'(i & 1)) & grid_mask(i / 4);
+          iv = (11'(hit_v(hit, i / 4) >> 2) + 11'((i % 4) >> 1)) & grid_mask(i / 4);
+          shadow_tile[line_set][way] = tiles[i];
+          shadow_u[line_set][way] = int'(iu >> 2);
+          shadow_v[line_set][way] = int'(iv >> 2);
+          shadow_valid[line_set][way] = 1;
+          shadow_expected.push_back(tiles[i]);
+        end
+        shadow_touch(line_set, way);
+        if (pin)
+          shadow_pinned[line_set][way] = 1;
+      end
+    endtask
+
+    task expect_shadow_requests(int first, string what);
+      logic [47:0] got [$];
+      bit found;
+      for (int i = first; i < request_log.size(); i++)
+        got.push_back(request_log[i]);
+      foreach (shadow_expected[i]) begin
+        found = 0;
+        for (int j = 0; j < got.size(); j++)
+          if (got[j] == shadow_expected[i]) begin
+            got.delete(j);
+            found = 1;
+            break;
+          end
+        if (!found)
+          fail($sformatf("%s: no request for tile %h", what, shadow_expected[i]));
+      end
+      foreach (got[j])
+        fail($sformatf("%s: request for tile %h, which the LRU order keeps", what, got[j]));
+      shadow_expected.delete();
+    endtask
+
+    // One hit alone, offered after the previous result
+    task lone_hit(logic [63:0] hit, string what);
+      int first;
+      first = request_log.size();
+      shadow_expected.delete();
+      shadow_apply(hit, 0);
+      send(hit);
+      end_case(what);
+      expect_shadow_requests(first, what);
+    endtask
+
+    // Material 0 hit on fine tile (fine_u, fine_v) and coarse tile (coarse_u, coarse_v), or on the
+    // 2x2 tiles from there with span
+    function logic [63:0] tile_hit(int fine_u, int fine_v, int coarse_u, int coarse_v, bit span = 0);
+      int offset [4];
+      for (int i = 0; i < 4; i++)
+        offset[i] = span ? 3 : random_below(RNG_MAIN, 3);
+      return new_hit(0, 4 * fine_u + offset[0], 4 * fine_v + offset[1], 4 * coarse_u + offset[2], 4 * coarse_v + offset[3]);
+    endfunction
+
+    function logic [63:0] grid_hit(int grid, int u, int v, int other_u, int other_v);
+      return (grid == FINE) ? tile_hit(u, v, other_u, other_v) : tile_hit(other_u, other_v, u, v);
+    endfunction
+
+    // Eight tiles a set, in fine row 80 and coarse row 40
+    function void pool_tile(int line_set, int k, output int u, output int v);
+      u = line_set % 4 + 4 * k;
+      v = (line_set % 16) / 4 + ((line_set < 16) ? 80 : 40);
+    endfunction
+
+    function logic [47:0] tile_at(int line_set, int u, int v);
+      int grid;
+      grid = line_set / 16;
+      return tile_address(base_copy[grid], grid, 11'(4 * u), 11'(4 * v));
+    endfunction
+
+    // Next tile of a set: a new one once its target way is least recently used, else a touch
+    // of a way ahead of the target in LRU order (now and then any other way)
+    function void new_tile(int line_set, output int u, output int v);
+      int k;
+      do begin
+        k = random_below(RNG_MAIN, 8);
+        pool_tile(line_set, k, u, v);
+      end while (shadow_way(line_set, tile_at(line_set, u, v)) >= 0);
+    endfunction
+
+    function void next_tile(int line_set, output int u, output int v);
+      int target;
+      int way;
+      int ahead [$];
+      if (shadow_order[line_set].size() < 4
+          || (shadow_targets[line_set].size() > 0 && shadow_order[line_set][0] == shadow_targets[line_set][0])) begin
+        if (shadow_order[line_set].size() == 4)
+          void'(shadow_targets[line_set].pop_front());
+        new_tile(line_set, u, v);
+        return;
+      end
+      if (shadow_targets[line_set].size() == 0) begin
+        way = shadow_order[line_set][3];
+      end else begin
+        target = shadow_targets[line_set][0];
+        for (int i = 0; shadow_order[line_set][i] != target; i++)
+          ahead.push_back(shadow_order[line_set][i]);
+        way = ahead[random_below(RNG_MAIN, ahead.size())];
+        if (chance(RNG_MAIN, 25))
+          do
+            way = random_below(RNG_MAIN, 4);
+          while (way == target);
+      end
+      u = shadow_u[line_set][way];
+      v = shadow_v[line_set][way];
+    endfunction
+
+    function void add_targets(int line_set, int rounds);
+      int ways [$];
+      for (int r = 0; r < rounds; r++) begin
+        ways = '{0, 1, 2, 3};
+        ways.shuffle();
+        foreach (ways[i])
+          shadow_targets[line_set].push_back(ways[i]);
+      end
+    endfunction
+
+    // Fine set s goes with coarse set 5s+3, so every hit works on one set of each grid.
+    function int coarse_partner(int set);
+      return 16 + (5 * set + 3) % 16;
+    endfunction
+
+    task shadow_rounds(int fine_set, int coarse_set);
+      int fu;
+      int fv;
+      int cu;
+      int cv;
+      while (shadow_targets[fine_set].size() > 0 || shadow_targets[coarse_set].size() > 0
+             || shadow_order[fine_set].size() < 4 || shadow_order[coarse_set].size() < 4) begin
+        next_tile(fine_set, fu, fv);
+        next_tile(coarse_set, cu, cv);
+        lone_hit(tile_hit(fu, fv, cu, cv), $sformatf("LRU fine set %0d, coarse set %0d", fine_set, coarse_set - 16));
+      end
+    endtask
+
+    task shadow_invalidate();
+      wait_drained(5000);
+      for (int i = 0; i < 32; i++)
+        for (int w = 0; w < 4; w++) begin
+          old_u[i][w] = shadow_u[i][w];
+          old_v[i][w] = shadow_v[i][w];
+          old_valid[i][w] = shadow_valid[i][w];
+        end
+      reg_write(CTRL, 32'h0);
+      reg_write(CTRL, 32'h3);
+      shadow_clear();
+    endtask
+
+    // The LRU line of a set stays while a hit that waits for a fill pins it, so a new tile takes
+    // the next line in LRU order.
+    task pinned_case(int line_set, int fresh);
+      int grid;
+      int other;
+      int way;
+      int first;
+      int u;
+      int v;
+      int fresh_u;
+      int fresh_v;
+      int home_u;
+      int home_v;
+      int home_set;
+      int ways [$];
+      logic [63:0] hit;
+      string what;
+      grid = line_set / 16;
+      other = 1 - grid;
+      what = $sformatf("pinned LRU line, line set %0d", line_set);
+      fresh_u = (grid == FINE) ? fresh % 128 : fresh % 512;
+      fresh_v = (grid == FINE) ? 100 + fresh / 128 : 300 + fresh / 512;
+      home_set = 16 * other + (4 * (fresh_v % 4) + fresh_u % 4 + 8) % 16;
+      way = shadow_order[home_set][3];
+      home_u = shadow_u[home_set][way];
+      home_v = shadow_v[home_set][way];
+      wait_drained(5000);
+      first = request_log.size();
+      shadow_expected.delete();
+      fill_latency = 200;
+
+      // A hit on one line of the set waits for a fresh tile of the other grid
+      way = shadow_order[line_set][random_below(RNG_MAIN, 4)];
+      hit = grid_hit(grid, shadow_u[line_set][way], shadow_v[line_set][way], fresh_u, fresh_v);
+      shadow_apply(hit, 1);
+      send(hit);
+      wait_core(40);
+
+      // The other three ways are touched and read, then a new tile comes
+      for (int w = 0; w < 4; w++)
+        if (w != way)
+          ways.push_back(w);
+      ways.shuffle();
+      foreach (ways[i]) begin
+        hit = grid_hit(grid, shadow_u[line_set][ways[i]], shadow_v[line_set][ways[i]], home_u, home_v);
+        shadow_apply(hit, 0);
+        send(hit);
+        wait_core(40);
+      end
+      new_tile(line_set, u, v);
+      hit = grid_hit(grid, u, v, home_u, home_v);
+      shadow_apply(hit, 0);
+      send(hit);
+      end_case(what);
+      for (int i = 0; i < 32; i++)
+        for (int w = 0; w < 4; w++)
+          shadow_pinned[i][w] = 0;
+      fill_latency = 4;
+      expect_shadow_requests(first, what);
+    endtask
+
+    // After an invalidate, span hits allocate on every tap in one half of the sets, then the other
+    // half takes back its old tiles, so a tag left valid shows as a missing request.
+    task refill_half(int half);
+      int k;
+      int fine_u;
+      int coarse_u;
+      string what;
+      what = $sformatf("refill after invalidate, half %0d", half);
+      for (int h = 0; h < 2; h++) begin
+        k = random_below(RNG_MAIN, 8);
+        lone_hit(tile_hit(4 * k + 2 * h, 80 + 2 * half, 4 * k + 2 * h, 40 + 2 * half, 1), what);
+      end
+      for (int set = 8 * (1 - half); set < 8 * (1 - half) + 8; set++)
+        for (int w = 0; w < 4; w++)
+          if (old_valid[set][w] && old_valid[16 + set][w])
+            lone_hit(tile_hit(old_u[set][w], old_v[set][w], old_u[16 + set][w], old_v[16 + set][w]), what);
+      for (int set = 0; set < 16; set++) begin
+        add_targets(set, 1);
+        add_targets(coarse_partner(set), 1);
+        shadow_rounds(set, coarse_partner(set));
+      end
+    endtask
+
+    task lru_cases();
+      int fine_lines [$];
+      int coarse_lines [$];
+      int fine;
+      int coarse;
+      int first;
+      logic [63:0] hit;
+      fill_latency = 4;
+      shadow_invalidate();
+
+      // Fill, then each way of every set evicted twice as the LRU line, in a random order
+      for (int set = 0; set < 16; set++) begin
+        add_targets(set, 2);
+        add_targets(coarse_partner(set), 2);
+        shadow_rounds(set, coarse_partner(set));
+      end
+
+      // A pinned LRU line kept, in every set of both grids
+      for (int set = 0; set < 16; set++) begin
+        pinned_case(set, 2 * set);
+        pinned_case(coarse_partner(set), 2 * set + 1);
+      end
+
+      // Every line pinned and released under a decoder backlog, in a known order
+      for (int i = 0; i < 32; i++)
+        foreach (shadow_order[i][n])
+          if (i < 16)
+            fine_lines.push_back(4 * i + shadow_order[i][n]);
+          else
+            coarse_lines.push_back(4 * (i - 16) + shadow_order[i][n]);
+      fine_lines.shuffle();
+      coarse_lines.shuffle();
+      shadow_expected.delete();
+      first = request_log.size();
+      for (int n = 0; n < 2 * fine_lines.size(); n++) begin
+        fine = fine_lines[n % fine_lines.size()];
+        coarse = coarse_lines[(5 * n + 7) % coarse_lines.size()];
+        hit = tile_hit(shadow_u[fine / 4][fine % 4], shadow_v[fine / 4][fine % 4],
+                       shadow_u[16 + coarse / 4][coarse % 4], shadow_v[16 + coarse / 4][coarse % 4]);
+        shadow_apply(hit, 0);
+        send(hit);
+      end
+      end_case("every line pinned");
+      expect_shadow_requests(first, "every line pinned");
+
+      // Every line used through each of the four taps of its grid, by hits that span 2 x 2 tiles
+      for (int tap = 0; tap < 4; tap++)
+        for (int n = 0; n < 64; n++) begin
+          fine = n;
+          coarse = (5 * n + 3) % 64;
+          hit = tile_hit(shadow_u[fine / 4][fine % 4] - tap % 2, shadow_v[fine / 4][fine % 4] - tap / 2,
+                         shadow_u[16 + coarse / 4][coarse % 4] - tap % 2, shadow_v[16 + coarse / 4][coarse % 4] - tap / 2, 1);
+          lone_hit(hit, $sformatf("line %0d through tap %0d", n, tap));
+        end
+
+      // Old tiles taken back after an invalidate, one half of the sets at a time
+      for (int half = 0; half < 2; half++) begin
+        shadow_invalidate();
+        refill_half(half);
+      end
+      expect_read(ERROR, 32'h0, "ERROR after the LRU cases");
+    endtask
+
     task run_hazards();
       logic [47:0] tile;
       int first;
@@ -1707,6 +2209,9 @@ module pattie_ndc_tb;
       // Every fine set: a join on its first way, the LRU victim, and a pinned LRU line kept
       for (int set = 0; set < 16; set++)
         check_set(set);
+
+      // Both grids against a shadow of their tags and LRU order
+      lru_cases();
       fill_latency = 12;
 
       // R3: back-to-back hits in one set, one of them taking the other's way as victim
