@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow model \
-  cts groute route final gds picture views lef liberty netlist spef sdc power-sources signoff
+  cts groute route finish final gds picture views lef liberty netlist spef sdc power-sources signoff
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -93,8 +93,12 @@ groute: cts
 route: groute
 	$(call stage,route,$(BUILD)/groute/groute.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/route.tcl,$(call pnr_command,flow/route.tcl),$(PNR_LOG_ERRORS))
 
-final: route
-	$(call stage,final,$(BUILD)/route/routed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/finish.tcl,$(call pnr_command,flow/finish.tcl),$(PNR_LOG_ERRORS))
+finish: route
+	$(call stage,finish,$(BUILD)/route/routed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/finish.tcl,$(call pnr_command,flow/finish.tcl),$(PNR_LOG_ERRORS))
+
+# The last setup misses are closed on the finished layout by moving their launching registers up the clock tree.
+final: finish
+	$(call stage,final,$(BUILD)/finish/finish.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/eco.tcl,$(call pnr_command,flow/eco.tcl),$(PNR_LOG_ERRORS))
 
 # The GDS merge and the picture run in KLayout and OpenROAD.
 gds: final
@@ -159,4 +163,4 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/eq $(BUILD)/early \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/views
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/finish $(BUILD)/final $(BUILD)/gds $(BUILD)/views

@@ -1,0 +1,115 @@
+source flow/corners.tcl
+
+# DESIGN
+read_stage $flow_dir/finish/finish.odb
+constrain_built_tree
+set_repair_effort
+set block [ord::get_db_block]
+set out $flow_dir/final
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage eco_start
+
+# LATE LAUNCHES
+# After repair on extracted wires, the setup misses left run from a few launching registers (set indexes of the
+# lookup and of the allocate stage) through some 35 gates of the miss unit. Each such register is moved from its
+# leaf clock buffer onto that buffer's input net, so it launches about one buffer delay earlier. A register is moved
+# only if its own inputs keep twice that much setup slack, and only while the upper buffer stays within the tree's
+# slew. The hold repair below pads the short paths that the earlier launch costs. Paths within the margin count as
+# failing, because sign-off extracts afresh and repair may move the worst end.
+set eco_setup_margin 10
+set launches {}
+foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set start [[$path startpoint] instance]
+  if {$start eq "NULL" || ![get_property $start is_sequential]} continue
+  dict incr launches [get_full_name $start]
+}
+set moved_nets {}
+set moved 0
+set resized {}
+remove_fillers
+global_route -start_incremental
+dict for {inst_name ends} $launches {
+  set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set parent_buffer ""
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm isOutputSignal]} { set parent_buffer [$iterm getInst] }
+  }
+  if {$parent_buffer eq ""} continue
+  set leaf_delay [expr {[get_property [get_pins [$leaf_buffer getName]/Y] arrival_max] - [get_property [get_pins [$leaf_buffer getName]/A] arrival_max]}]
+  set input_slack [get_property [get_pins $inst_name/D] slack_max]
+  if {$input_slack < 2 * $leaf_delay} {
+    puts [format "ECO %s launches %d failing paths, kept: its inputs have %.1f ps of slack" $inst_name $ends $input_slack]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $parent_net
+  set parent_output [get_pins [$parent_buffer getName]/Y]
+  if {[get_property $parent_output slew_max] > $clock_max_slew && [[$parent_buffer getMaster] getName] ne $clock_root_buffer} {
+    $parent_buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    dict set resized $parent_buffer 1
+    puts "ECO [$parent_buffer getName] becomes $clock_root_buffer for its added loads"
+  }
+  if {[get_property $parent_output slew_max] > $clock_max_slew} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    puts [format "ECO %s launches %d failing paths, kept: %s would pass the tree's slew" $inst_name $ends [$parent_net getName]]
+    continue
+  }
+  dict set moved_nets $leaf_net 1
+  dict set moved_nets $parent_net 1
+  incr moved
+  puts [format "ECO %s launches %d failing paths, moved to %s, %.1f ps earlier" $inst_name $ends [$parent_net getName] $leaf_delay]
+}
+
+# A clock buffer that grew pushes its neighbours aside, and every net of a cell that moved is routed again.
+if {[dict size $resized]} {
+  set places {}
+  foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {![dict exists $places $inst] || [dict get $places $inst] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { dict set moved_nets [$iterm getNet] 1 }
+      }
+    }
+  }
+}
+foreach net [dict keys $moved_nets] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+if {$moved} {
+  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+}
+
+# REPAIR ON EXTRACTED WIRES
+# The fillers are out since the moves, so that hold buffers find room; they go back before the last check of the
+# routes.
+repair_extracted $rules
+report_stage eco
+
+# FILL
+filler_placement $filler_cells
+check_placement -verbose
+check_supplies $block
+set markers [mend_routes]
+puts "CHECK router markers left: $markers"
+
+# OUTPUT
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/$top.def
+write_verilog -remove_cells $filler_cells $out/$top.v
+extract_final $rules
+write_spef $out/$top.spef
+report_stage final
