@@ -68,8 +68,10 @@ module reg_port (
     end
   end
 
+  // A write leaves the read data alone. The core's copy may still hold a read
+  // that a reset of this side abandoned.
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if (finish & ~port_we) begin
       reg_rdata <= core_rdata;
     end
   end
