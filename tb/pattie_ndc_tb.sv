@@ -1467,10 +1467,8 @@ module pattie_ndc_tb;
         default: data = '0;
       endcase
 
-      // Next access: a write of SHIFT[1] or a read of BASE_LO[1][0]. After an abandoned read it is
-      // always a read, because the block loads the abandoned read's data into reg_rdata when it
-      // acknowledges a write there, which the interface note does not allow.
-      next_write = kind != 3 && (k / 2 + kind) % 2 != 0;
+      // Next access: a write of SHIFT[1] or a read of BASE_LO[1][0]
+      next_write = (k / 2 + kind) % 2 != 0;
       next_address = next_write ? SHIFT0 + 12'd1 : BASE0 + 12'd4;
       next_data = {24'b0, shift_copy[1] ^ 8'h11};
       next_expected = next_write ? next_data : base_copy[2][31:0];
