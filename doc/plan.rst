@@ -448,6 +448,40 @@ polygon die.
 - Macros keep a 5 um halo and sit flush with rows, so no row beside them is
   shorter than 14 um. The notch edges carry no pins.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL was frozen at commit d5ef0e9, and the outline with it (``die_size``
+in the flow settings). The outline came from the synthesized netlist after the
+scan swap: 12,959 um2 of cells and 7,736 um2 of macros need 38,323 um2 of core
+at 54% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 283.392 x 190.080 um (3:2 on the 0.432 um and 2.16 um grids)
+   * - notch (neighbour's quarter)
+     - x from 141.696 um, y from 95.040 um, to the box's north-east corner
+   * - core of the L
+     - 38,374 um2
+   * - bump lattice
+     - 50 um pitch, first pad centre at (16.5, 16.5) um, VDD there and
+       VDD and VSS alternating along rows and columns
+   * - pads
+     - 18 wholly over the L, 9 VDD and 9 VSS, least clearance to an edge
+       8.5 um
+
+VDD pads sit at (16.5, 16.5), (16.5, 116.5), (66.5, 66.5), (66.5, 166.5),
+(116.5, 16.5), (116.5, 116.5), (166.5, 66.5), (216.5, 16.5) and
+(266.5, 66.5) um. VSS pads sit at (16.5, 66.5), (16.5, 166.5), (66.5, 16.5),
+(66.5, 116.5), (116.5, 66.5), (116.5, 166.5), (166.5, 16.5), (216.5, 66.5)
+and (266.5, 16.5) um. A row or column of pads never crosses the notch edges
+at x = 141.696 um and y = 95.040 um. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test.
+
 Power
 -----
 

@@ -19,8 +19,8 @@ set aspect_height 2
 set grid_x 0.432
 set grid_y 2.16
 set core_margin 2.16
-# Width and height of the frozen outline in um; empty while the outline follows the netlist.
-set die_size {}
+# Width and height of the outline in um, frozen with the RTL.
+set die_size {283.392 190.080}
 
 # MACROS
 set macro_halo 5.0
