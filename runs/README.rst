@@ -81,3 +81,48 @@ taps. Each run that decided something has its own record.
      - not reached
      - 14,551
      - signoff_1
+   * - default-effort netlist (stopped)
+     - clock tree repair, stopped
+     - about -96 ps
+     - -107,584 ps
+     -
+     -
+     -
+     -
+     - route_2
+   * - second layout, global route
+     - global route, repaired
+     - -26.3 ps
+     - -1,393 ps
+     - 10.0 ps
+     - 88 tracks
+     -
+     - 14,352
+     - route_2
+   * - second layout, finish
+     - routed, filled
+     - -10.7 ps
+     - -160.0 ps
+     - 11.0 ps
+     - 88 tracks at global route
+     - 0
+     - 14,586
+     - route_2
+   * - second layout, ECO
+     - routed, filled, GDS
+     - -5.8 ps
+     - -70.2 ps
+     - 11.0 ps
+     - 88 tracks at global route
+     - 0
+     - 14,614
+     - route_2
+   * - second sign-off (three groups)
+     - sign-off, all checks
+     - -2.4 ps (func SS)
+     - -2.4 ps
+     - 10.3 ps (func FF); 10.3 ps (shift FF)
+     - 88 tracks at global route
+     - 0 (116 of 580 windows)
+     - 14,614
+     - signoff_2
