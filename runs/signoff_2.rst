@@ -175,8 +175,9 @@ Project checks
 - ``scripts/ir_map.py``: FAIL, as above.
 - The worst clock pin slew at SS, read on the final layout with the tool's
   extraction, is 70.1 ps at ``u_record_buf.u_store.u_read_gate.u_icg/CLK``,
-  over the tree's 60 ps bound at SS. The buffers that the ECO loaded stay at
-  41.7 ps (``clkbuf_5_11__f_clk_core``) and 47.2 ps. Sign-off's clocks check,
+  over the tree's 60 ps bound at SS. It was the same before the ECO. The
+  buffers that the ECO loaded stay at 41.7 ps (``clkbuf_5_11__f_clk_core``)
+  and 47.2 ps. Sign-off's clocks check,
   which bounds slew at TT, gave no verdict.
 
 Hand-off views
