@@ -11,6 +11,11 @@ each with ``-j 4`` and its own folder:
 - ``--only layout,decks,project --out build/signoff/pattie_ndc_layout``
 - ``--only function,logic --out build/signoff/pattie_ndc_function``
 
+The layout was synthesized from the RTL at 26b26a1. The register port change
+of d5ef0e9 (the RTL freeze) came while the run was going, so this layout and
+its netlist predate it, and the flow must run again from synthesis for the
+frozen RTL.
+
 The function group was started beside the other two, stopped when the machine
 had 10 GB left, and started again once timing had freed its sessions. Its
 main process then held 20 GB by itself. The project's own checks of
