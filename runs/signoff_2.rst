@@ -37,7 +37,7 @@ Verdicts
      - mutants (only its pending row, see below)
      - frozen
    * - timing
-     - electrical, parasitics, corners
+     - electrical, parasitics, corners, constrained, clocks, exceptions, sdc
      - slack
      -
    * - layout, decks, project
@@ -45,12 +45,8 @@ Verdicts
      - ir, goals, record
      - antenna, rebuilt, levels, faults
 
-The timing group's audit sessions (clocks, sdc, constrained, exceptions) were
-still running when this record was written, 45 minutes into the group, about a
-fifth of the way through the ports in the functional mode at SS. Those four
-checks have no verdict from this run and count as failed. The early run of
-``make ci-flow`` on the placed DEF passed sdc, constrained and exceptions.
-
+The timing group took 57 minutes, most of it in the audit of the ports and
+clocks at SS.
 
 - mutants: 30 of 30 caught over all modules and 18 of 20 in control logic
   (bars 85% and 70%), so both bars are met. The check failed only because the
@@ -182,8 +178,8 @@ Project checks
   extraction, is 70.1 ps at ``u_record_buf.u_store.u_read_gate.u_icg/CLK``,
   over the tree's 60 ps bound at SS. It was the same before the ECO. The
   buffers that the ECO loaded stay at 41.7 ps (``clkbuf_5_11__f_clk_core``)
-  and 47.2 ps. Sign-off's clocks check,
-  which bounds slew at TT, gave no verdict.
+  and 47.2 ps. Sign-off's clocks check, which bounds slew at 60 ps at TT,
+  passes.
 
 Hand-off views
 --------------
