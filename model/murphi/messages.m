@@ -77,7 +77,7 @@ var
 
   closed: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function Age(s: SlotId): SlotCount;
 begin
   return (s + SLOTS - rob_head) % SLOTS;

@@ -123,7 +123,7 @@ var
 
   closed: boolean;        -- no more hits are offered, so the block must drain
 
--- HELPERS
+-- FUNCTIONS
 function SetOf(tile: TileId): SetId;
 begin
   if tile = 3 then
