@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, by
-readers who had no part in it, and the protocol models were run on the miss
-handling rules before the miss unit was written. Each row gives the failing
+The plan had two reviews against the requirements, and the protocol models
+were run on the miss handling rules. Each row gives the failing
 case in short, its severity, the fix now in the specification (or the reason
 for none) and the test or run that covers it. Bench runs are the
 ``+test=NAME`` runs of the top-level testbench.
