@@ -10,6 +10,11 @@ cycle by cycle. ``make model`` runs both
 through ``model/murphi/run.sh`` (rumur, its C compiled with ``-O2 -mcx16``,
 two threads, five minutes at most a run). It is not part of CI.
 
+The models were written from the specification at the same time as the miss
+unit's RTL, not before it. They found no fault in the rules that the RTL
+follows, and the rules that their writer had to settle went into the plan
+(Rules settled by the protocol models) and were checked against the RTL.
+
 Models
 ------
 
