@@ -126,3 +126,12 @@ taps. Each run that decided something has its own record.
      - 0 (116 of 580 windows)
      - 14,614
      - signoff_2
+   * - frozen RTL, ``make gds``
+     - routed, filled, GDS (no sign-off yet)
+     - -6.8 ps
+     - -8.5 ps
+     - 10.9 ps
+     - not read
+     - 0
+     - 14,651
+     - freeze_1
