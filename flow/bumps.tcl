@@ -49,11 +49,11 @@ for {set step_x 0} {$step_x < 100} {incr step_x} {
 }
 puts [format "FLOORPLAN %d bump pads, least clearance to an edge %.2f um" {*}$best_key]
 
-# FEED POINTS
-# Each pad feeds its own net at every M9 strap of that net that runs under it. The strap pieces under the pads
-# become the block's supply pins, so the block is fed at its bumps alone.
+# SUPPLY PINS
+# Each pad lands on every M9 strap of its own net that runs wholly under it. Those strap pieces become the block's
+# supply pins, so the block is fed at its bumps alone, and the drop analysis feeds each net over them.
 set m9 [[ord::get_db_tech] findLayer M9]
-set sources {VDD {} VSS {}}
+set pad_pins {VDD 0 VSS 0}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {[$block findBTerm $net_name] eq "NULL"} {
@@ -71,7 +71,7 @@ foreach pad $best {
       set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       if {abs($center - $x) > $half_pad - [$box getDX] / 2.0 / $dbu} continue
       if {[$box yMin] > $y * $dbu || [$box yMax] < $y * $dbu} continue
-      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $center $y]
+      dict incr pad_pins $net_name
       set pin [odb::dbBPin_create [$block findBTerm $net_name]]
       odb::dbBox_create $pin $m9 [$box xMin] [expr {max([$box yMin], round(($y - $half_pad) * $dbu))}] \
         [$box xMax] [expr {min([$box yMax], round(($y + $half_pad) * $dbu))}]
@@ -79,17 +79,13 @@ foreach pad $best {
     }
   }
 }
+dict for {net_name count} $pad_pins {
+  if {!$count} { error "no M9 strap of $net_name lies under its pads" }
+  puts "FLOORPLAN $net_name: $count supply pins under its pads"
+}
 
-# PAD FILES
-set out $flow_dir/floorplan
-set file [open $out/bumps.csv w]
+# PAD FILE
+set file [open $flow_dir/floorplan/bumps.csv w]
 puts $file "net,x,y"
 foreach pad $best { puts $file [format "%s,%.3f,%.3f" {*}[lrange $pad 0 2]] }
-close $file
-set file [open $out/power_sources.toml w]
-puts $file "\[power\]"
-foreach net_name {VDD VSS} {
-  if {![llength [dict get $sources $net_name]]} { error "no M9 strap of $net_name lies under its pads" }
-  puts $file "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
-}
 close $file

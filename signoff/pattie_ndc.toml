@@ -1,4 +1,4 @@
-include = ["signoff/pattie_ndc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pattie_ndc.limits.toml"]
 design = "design.json"
 patience = 3
 
