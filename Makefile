@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow model \
-  cts groute route finish final gds picture views lef liberty netlist spef sdc power-sources signoff
+  cts groute route finish final gds picture views lef liberty netlist spef sdc signoff
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -96,7 +96,8 @@ route: groute
 finish: route
 	$(call stage,finish,$(BUILD)/route/routed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/finish.tcl,$(call pnr_command,flow/finish.tcl),$(PNR_LOG_ERRORS))
 
-# The last setup misses are closed on the finished layout by moving their launching registers up the clock tree.
+# The last setup misses are closed on the finished layout: failing ends capture through an added clock buffer, and
+# the registers that launch into near misses move up the clock tree.
 final: finish
 	$(call stage,final,$(BUILD)/finish/finish.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/eco.tcl,$(call pnr_command,flow/eco.tcl),$(PNR_LOG_ERRORS))
 
@@ -140,17 +141,14 @@ views: gds lef liberty netlist spef sdc
 	cp $(BUILD)/final/$(TOP).gds $(VIEWS)/
 	ls -l $(VIEWS)
 
-# The drop analysis is fed at the bumps that the floorplan placed. The committed list is written from them.
-power-sources: floorplan
-	python3 scripts/power_sources.py $(BUILD)/floorplan/power_sources.toml signoff/power_sources.toml
-
 # SIGN-OFF
 # The whole run from a clean checkout. Its verdict and the project's own checks are all run before make fails.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(TOP)
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(RECORD) || status=1; \
 	$(call pnr_command,scripts/check_floorplan.tcl) > $(SIGNOFF_OUT).check_floorplan.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/floorplan/bumps.csv $(SIGNOFF_OUT)/ir_map.png || status=1; \
 	$(MAKE) check-own CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
