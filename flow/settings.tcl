@@ -32,10 +32,13 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 
 # POWER GRID
+# The straps repeat every 5.4 um, which puts a via stack from the rails to M5 every 2.7 um along a row and gives
+# the macro grids twice the M6 crossings. At 10.8 um the power virus dropped 2.8% on VDD, mostly on the way down
+# from M8 to the rails; M7 kept its metal, in thinner straps at the shorter pitch.
 set rail_width 0.018
 set strap_layers {M5 M6 M7}
-set strap_width {M5 0.12 M6 0.288 M7 0.544}
-set strap_pitch {M5 10.8 M6 10.8 M7 10.8}
+set strap_width {M5 0.12 M6 0.288 M7 0.288}
+set strap_pitch {M5 5.4 M6 5.4 M7 5.4}
 set mesh_width 1.6
 set mesh_pitch 8.0
 set bump_pitch 50.0
