@@ -10,6 +10,47 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage eco_start
 
+# OPEN THE ROUTED LAYOUT
+set moved_nets {}
+set moved 0
+set resized {}
+remove_fillers
+global_route -start_incremental
+
+# LATE CAPTURES
+# An end that misses on extracted wires takes its clock through one added buffer on its leaf net, so that it
+# captures about one buffer delay later. Only a flip-flop whose own outputs keep three times that delay in setup
+# slack is delayed, and the hold repair below pads its short inputs.
+set late_buffer BUFx4f_ASAP7_75t_L
+set late_delay 25
+set delayed 0
+set delayed_ends {}
+set late_ends {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set end [[$path endpoint] instance]
+  if {$end eq "NULL" || ![get_property $end is_sequential]} continue
+  if {![string match {SDF*} [get_property $end ref_name]]} continue
+  dict set late_ends [get_full_name $end] [get_property $path slack]
+}
+dict for {end_name end_slack} $late_ends {
+  set end [get_cells $end_name]
+  set onward_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $end -filter "direction == output"] {
+    get_property $pin slack_max }]]
+  if {$onward_slack < 3 * $late_delay} {
+    puts [format "ECO %s misses by %.1f ps, kept: its outputs have %.1f ps of slack" $end_name $end_slack $onward_slack]
+    continue
+  }
+  set clock_pin_db [[sta::sta_to_db_inst $end] findITerm CLK]
+  dict set moved_nets [$clock_pin_db getNet] 1
+  insert_buffer -buffer_cell $late_buffer -load_pins [get_pins $end_name/CLK] -buffer_name late_capture \
+    -net_name late_capture
+  dict set moved_nets [$clock_pin_db getNet] 1
+  dict set delayed_ends $end_name 1
+  incr delayed
+  puts [format "ECO %s misses by %.1f ps, clocked through %s" $end_name $end_slack [[$clock_pin_db getNet] getName]]
+}
+
 # LATE LAUNCHES
 # After repair on extracted wires, the setup misses left run from a few launching registers (set indexes of the
 # lookup and of the allocate stage) through some 35 gates of the miss unit. Each such register is moved from its
@@ -23,13 +64,9 @@ foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -gr
     -endpoint_path_count 1000 -unique_paths_to_endpoint] {
   set start [[$path startpoint] instance]
   if {$start eq "NULL" || ![get_property $start is_sequential]} continue
+  if {[dict exists $delayed_ends [get_full_name $start]]} continue
   dict incr launches [get_full_name $start]
 }
-set moved_nets {}
-set moved 0
-set resized {}
-remove_fillers
-global_route -start_incremental
 dict for {inst_name ends} $launches {
   set inst [sta::sta_to_db_inst [get_cells $inst_name]]
   set clock_pin [$inst findITerm CLK]
@@ -72,7 +109,7 @@ dict for {inst_name ends} $launches {
 }
 
 # A clock buffer that grew pushes its neighbours aside, and every net of a cell that moved is routed again.
-if {[dict size $resized]} {
+if {[dict size $resized] || $delayed} {
   set places {}
   foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
   detailed_placement
