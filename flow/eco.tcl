@@ -10,6 +10,19 @@ set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage eco_start
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 30 ps of the mean clock arrival, so neither move below touches
+# them. Scan ports are left out, since scan_en is live in the flow's timing and reaches every flip-flop.
+set data_inputs [lmap port [all_inputs -no_clocks] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  set port
+}]
+proc on_port_path {inst_name} {
+  global data_inputs
+  if {[llength [find_timing_paths -from $data_inputs -to [get_pins $inst_name/D] -path_delay max]]} { return 1 }
+  return [llength [find_timing_paths -from [get_pins $inst_name/CLK] -to [all_outputs] -path_delay max]]
+}
+
 # OPEN THE ROUTED LAYOUT
 set moved_nets {}
 set moved 0
@@ -35,6 +48,10 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 dict for {end_name end_slack} $late_ends {
   set end [get_cells $end_name]
+  if {[on_port_path $end_name]} {
+    puts [format "ECO %s misses by %.1f ps, kept: it is on a port path" $end_name $end_slack]
+    continue
+  }
   set onward_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $end -filter "direction == output"] {
     get_property $pin slack_max }]]
   if {$onward_slack < 3 * $late_delay} {
@@ -68,6 +85,10 @@ foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -gr
   dict incr launches [get_full_name $start]
 }
 dict for {inst_name ends} $launches {
+  if {[on_port_path $inst_name]} {
+    puts [format "ECO %s launches %d failing paths, kept: it is on a port path" $inst_name $ends]
+    continue
+  }
   set inst [sta::sta_to_db_inst [get_cells $inst_name]]
   set clock_pin [$inst findITerm CLK]
   set leaf_net [$clock_pin getNet]
