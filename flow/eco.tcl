@@ -24,6 +24,8 @@ proc on_port_path {inst_name} {
 }
 
 # OPEN THE ROUTED LAYOUT
+# Paths within the margin count as failing, because sign-off extracts afresh and repair may move the worst end.
+set eco_setup_margin 10
 set moved_nets {}
 set moved 0
 set resized {}
@@ -32,7 +34,7 @@ global_route -start_incremental
 
 # LATE CAPTURES
 # An end that misses on extracted wires takes its clock through one added buffer on its leaf net, so that it
-# captures about one buffer delay later. Only a flip-flop whose own outputs keep three times that delay in setup
+# captures about one buffer delay later. Only a flip-flop whose own outputs keep that delay and the margin in setup
 # slack is delayed, and the hold repair below pads its short inputs.
 set late_buffer BUFx4f_ASAP7_75t_L
 set late_delay 25
@@ -54,7 +56,7 @@ dict for {end_name end_slack} $late_ends {
   }
   set onward_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $end -filter "direction == output"] {
     get_property $pin slack_max }]]
-  if {$onward_slack < 3 * $late_delay} {
+  if {$onward_slack < $late_delay + $eco_setup_margin} {
     puts [format "ECO %s misses by %.1f ps, kept: its outputs have %.1f ps of slack" $end_name $end_slack $onward_slack]
     continue
   }
@@ -73,9 +75,41 @@ dict for {end_name end_slack} $late_ends {
 # lookup and of the allocate stage) through some 35 gates of the miss unit. Each such register is moved from its
 # leaf clock buffer onto that buffer's input net, so it launches about one buffer delay earlier. A register is moved
 # only if its own inputs keep twice that much setup slack, and only while the upper buffer stays within the tree's
-# slew. The hold repair below pads the short paths that the earlier launch costs. Paths within the margin count as
-# failing, because sign-off extracts afresh and repair may move the worst end.
-set eco_setup_margin 10
+# slew. The hold repair below pads the short paths that the earlier launch costs.
+#
+# Where the upper buffer's net has no room left in slew, the register goes to an added leaf buffer on the upper
+# buffer's input net instead, which skips one level of the tree. Each such buffer takes a cluster's worth of loads.
+set early_buffer BUFx12f_ASAP7_75t_L
+set early_leaves {}
+
+proc early_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+}
+
+proc early_leaf {parent_buffer} {
+  global block early_buffer early_leaves clock_cluster_size moved_nets
+  if {[dict exists $early_leaves $parent_buffer]} {
+    set net [dict get $early_leaves $parent_buffer]
+    if {[llength [$net getITerms]] <= $clock_cluster_size} { return $net }
+  }
+  set name early_launch_[dict size $early_leaves]_[llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set upper_net [[$parent_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$parent_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set early_leaves $parent_buffer $net
+  dict set moved_nets $upper_net 1
+  dict set moved_nets $net 1
+  puts "ECO $name added on [$upper_net getName] beside [$parent_buffer getName]"
+  return $net
+}
+
 set launches {}
 foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100000 \
     -endpoint_path_count 1000 -unique_paths_to_endpoint] {
@@ -109,6 +143,7 @@ dict for {inst_name ends} $launches {
     puts [format "ECO %s launches %d failing paths, kept: its inputs have %.1f ps of slack" $inst_name $ends $input_slack]
     continue
   }
+  set launch_arrival [get_property [get_pins $inst_name/CLK] arrival_max]
   $clock_pin disconnect
   $clock_pin connect $parent_net
   set parent_output [get_pins [$parent_buffer getName]/Y]
@@ -119,18 +154,31 @@ dict for {inst_name ends} $launches {
   }
   if {[get_property $parent_output slew_max] > $clock_max_slew} {
     $clock_pin disconnect
-    $clock_pin connect $leaf_net
-    puts [format "ECO %s launches %d failing paths, kept: %s would pass the tree's slew" $inst_name $ends [$parent_net getName]]
-    continue
+    set early_net [early_leaf $parent_buffer]
+    $clock_pin connect $early_net
+    set early_output [get_pins [[early_driver $early_net] getName]/Y]
+    if {[get_property $early_output slew_max] > $clock_max_slew} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      if {[llength [$early_net getITerms]] == 1} {
+        odb::dbInst_destroy [early_driver $early_net]
+        odb::dbNet_destroy $early_net
+        dict unset early_leaves $parent_buffer
+      }
+      puts [format "ECO %s launches %d failing paths, kept: %s would pass the tree's slew" $inst_name $ends [$early_net getName]]
+      continue
+    }
+    set parent_net $early_net
   }
   dict set moved_nets $leaf_net 1
   dict set moved_nets $parent_net 1
   incr moved
-  puts [format "ECO %s launches %d failing paths, moved to %s, %.1f ps earlier" $inst_name $ends [$parent_net getName] $leaf_delay]
+  set gain [expr {$launch_arrival - [get_property [get_pins $inst_name/CLK] arrival_max]}]
+  puts [format "ECO %s launches %d failing paths, moved to %s, %.1f ps earlier" $inst_name $ends [$parent_net getName] $gain]
 }
 
 # A clock buffer that grew pushes its neighbours aside, and every net of a cell that moved is routed again.
-if {[dict size $resized] || $delayed} {
+if {[dict size $resized] || $delayed || [dict size $early_leaves]} {
   set places {}
   foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
   detailed_placement
@@ -146,7 +194,7 @@ foreach net [dict keys $moved_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-if {$moved} {
+if {$moved || $delayed} {
   detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 }
 
