@@ -63,7 +63,7 @@ dict for {end_name end_slack} $late_ends {
   set clock_pin_db [[sta::sta_to_db_inst $end] findITerm CLK]
   dict set moved_nets [$clock_pin_db getNet] 1
   insert_buffer -buffer_cell $late_buffer -load_pins [get_pins $end_name/CLK] -buffer_name late_capture \
-    -net_name late_capture
+    -net_name late_clock
   dict set moved_nets [$clock_pin_db getNet] 1
   dict set delayed_ends $end_name 1
   incr delayed
@@ -94,9 +94,10 @@ proc early_leaf {parent_buffer} {
     set net [dict get $early_leaves $parent_buffer]
     if {[llength [$net getITerms]] <= $clock_cluster_size} { return $net }
   }
-  set name early_launch_[dict size $early_leaves]_[llength [$block getInsts]]
+  set number [dict size $early_leaves]_[llength [$block getInsts]]
+  set name early_launch_$number
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block early_clock_$number]
   $net setSigType CLOCK
   set upper_net [[$parent_buffer findITerm A] getNet]
   [$buffer findITerm A] connect $upper_net
