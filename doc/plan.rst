@@ -485,13 +485,18 @@ reason from a report, a review or a failing test.
 Power
 -----
 
-Rails on M1 and M2, light straps on M5 to M7 and a mesh on M8 and M9 under
-the bumps. The bumps lie on one 50 um lattice shared by both supplies, with
+Rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9 under the
+bumps. The straps repeat every 5.4 um on each layer (M5 0.12 um, M6 and M7
+0.288 um wide), so each row's rails reach M5 through a via stack every 2.7 um
+and each macro grid meets twice as many M6 straps as at 10.8 um. The mesh is
+1.6 um wide on an 8 um pitch, and M8 and M9 carry nothing else. The bumps lie on one 50 um lattice shared by both supplies, with
 VDD and VSS alternating in a checkerboard, so each supply has a bump every
 50 um along the diagonals and about one bump per 5,000 um2 of the L. Each
 bump is a 16 um pad, kept only where the pad lies wholly over the L, and the
 lattice is anchored with the outline so that no pad crosses a notch edge.
-The IR analysis feeds each net only at its own pads, on M9.
+Each pad lands on the M9 straps of its own net that run wholly under it, and
+those strap pieces are the block's supply pins (15 for VDD and 16 for VSS).
+The IR analysis feeds each net over them and nowhere else.
 
 The drop limit is 3% of 0.63 V at 1.25 times the power-virus power, which is
 2.4% (15.1 mV) at the virus's own power, since static drop scales with
