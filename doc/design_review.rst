@@ -109,9 +109,10 @@ First review
      - serious, estimate
      - The bump lattice is anchored with the outline so that no pad
        crosses a notch edge. Each macro's clock is gated with its access.
-       The banks are spread as in R9.
-     - drop by region and the IR analysis of the power virus in the first
-       full pass
+       The banks are spread as in R9. The straps on M5 to M7 repeat every
+       5.4 um (plan, Power).
+     - drop by region and the IR analysis of the power virus: 1.87% VDD,
+       1.39% VSS against 2.4% (runs/signoff_3.rst)
 
 Second review
 -------------

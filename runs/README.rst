@@ -135,3 +135,30 @@ taps. Each run that decided something has its own record.
      - 0
      - 14,651
      - freeze_1
+   * - denser grid, finish
+     - routed, filled
+     - -19.9 ps
+     - -339.6 ps
+     - 10.9 ps
+     - 11 tracks at global route
+     - 0
+     - 14,614
+     - route_3
+   * - denser grid, ECO
+     - routed, filled, GDS
+     - 0.5 ps
+     - 0
+     - 10.9 ps
+     - 11 tracks at global route
+     - 0
+     - 14,666
+     - route_3
+   * - third sign-off (whole run)
+     - sign-off, all checks, SIGNOFF PASS
+     - 5.5 ps (func SS)
+     - 0
+     - 10.2 ps (func FF); 10.2 ps (shift FF)
+     - 11 tracks at global route
+     - 0
+     - 14,666
+     - signoff_3
