@@ -418,6 +418,13 @@ Without that, a core that leaves reset before the ``clk_reg`` side has
 cleared its request flag at power-up would run a command with a random
 address. Reset effects and minimum lengths are in the interface note.
 
+The layout's last step borrows time along the miss unit's allocate path,
+which runs from the set index registers (``lk_set``, ``prev_set``) through
+about 35 gates. Registers that capture on that path and keep slack onward are
+clocked through an added leaf buffer, and the set index registers launch from
+one or two levels higher in the tree. Registers on port paths keep the tree's
+own arrival, so the port timing seen at integration is unchanged.
+
 Test
 ----
 
