@@ -162,3 +162,12 @@ taps. Each run that decided something has its own record.
      - 0
      - 14,666
      - signoff_3
+   * - third sign-off, fresh clone
+     - synthesis to GDS and sign-off, SIGNOFF PASS
+     - 5.5 ps (func SS)
+     - 0
+     - 10.2 ps (func FF); 10.2 ps (shift FF)
+     - 11 tracks at global route
+     - 0
+     - 14,666
+     - signoff_3

@@ -14,6 +14,22 @@ it, and the run wrote ``runs/signoff.csv``.
 A first attempt stopped in its first minute, because the ECO had given an
 added clock buffer and its net one name, which the netlist reader refused.
 
+Run from a fresh clone
+----------------------
+
+``make signoff`` then ran in a fresh clone of commit f66b81b with an empty
+build folder and an empty HOME, from synthesis on. It took 115 minutes and
+ended in ``SIGNOFF PASS``, with the ``record`` check comparing its figures to
+``runs/signoff.csv`` (22 of 22 within 2%), and the project's own checks
+passed. Synthesis, the final DEF and the final netlist came out byte for byte
+as in the working checkout, and every sign-off figure above was the same.
+
+A first try of that clone run had been started with an emptied environment
+and was left running by mistake beside the real one, in the same folder. It
+built the same stages, and its sign-off refused to start on the busy output
+folder, so the only verdict in the log is the real run's. The identical DEF
+and netlists show that the overlap changed no result.
+
 Verdicts
 --------
 
