@@ -110,3 +110,18 @@ max = 32
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 36
+
+# OUTLINE
+# Fixed at RTL freeze: the 3:2 bounding box of the L, 283.392 x 190.080 um,
+# from 54% starting utilization over the L's core. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 53867.2
+
+[[goal]]
+figure = "die_width_um"
+max = 283.392
+
+[[goal]]
+figure = "die_height_um"
+max = 190.080
