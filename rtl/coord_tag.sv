@@ -42,6 +42,9 @@ module coord_tag (
   output logic [7:0]    lk_hit,
   output logic [7:0]    lk_pending,
   output logic [15:0]   lk_way,
+  output logic [31:0]   lk_prev_set_eq,   // bit 4*tap+n: the tap's set equals tap n of its grid one lookup earlier
+  output logic [31:0]   lk_prev_tag_eq,   // same for the tags
+  output logic [7:0]    lk_done_set_eq,   // the tap's set equals its grid's completion set one cycle earlier
 
   // LINE UPDATES
   input  logic [7:0]    alloc_en,
@@ -305,6 +308,31 @@ module coord_tag (
     lk_hit <= {coarse_hit, fine_hit};
     lk_pending <= {coarse_pending, fine_pending};
     lk_way <= {coarse_way, fine_way};
+  end
+
+  // PAIR COMPARES FOR THE ALLOCATE STAGE
+  // The allocate stage corrects each lookup by the one before it. Both are held here one stage earlier, so the set
+  // and tag compares between them are registered beside the lookup and leave the allocate cycle.
+  logic [15:0] look_tag [8];
+  logic [15:0] lk_tag [8];
+
+  always_comb begin
+    for (int tap = 0; tap < 4; tap++) begin
+      look_tag[tap] = look_fine_tag[16*tap +: 16];
+      lk_tag[tap] = lk_fine_tag[16*tap +: 16];
+      look_tag[tap+4] = {4'd0, look_coarse_tag[12*tap +: 12]};
+      lk_tag[tap+4] = {4'd0, lk_coarse_tag[12*tap +: 12]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < 8; tap++) begin
+      for (int other = 0; other < 4; other++) begin
+        lk_prev_set_eq[4*tap+other] <= look_set[4*tap +: 4] == lk_set[4*(4*(tap/4)+other) +: 4];
+        lk_prev_tag_eq[4*tap+other] <= look_tag[tap] == lk_tag[4*(tap/4)+other];
+      end
+      lk_done_set_eq[tap] <= look_set[4*tap +: 4] == fill_complete_set[4*(tap/4) +: 4];
+    end
   end
 
 endmodule

@@ -18,6 +18,9 @@ module miss_unit (
   input  logic [7:0]    lk_hit,
   input  logic [7:0]    lk_pending,
   input  logic [15:0]   lk_way,
+  input  logic [31:0]   lk_prev_set_eq,
+  input  logic [31:0]   lk_prev_tag_eq,
+  input  logic [7:0]    lk_done_set_eq,
 
   // LINE FLAGS AND UPDATES
   input  logic [127:0]  line_valid,
@@ -99,35 +102,33 @@ module miss_unit (
 
   // PREVIOUS ALLOCATE AND COMPLETION
   logic [7:0]  prev_new;
-  logic [3:0]  prev_set [8];
   logic [1:0]  prev_way [8];
-  logic [15:0] prev_tag [8];
   logic [1:0]  prev_complete;
-  logic [7:0]  prev_complete_set;
   logic [3:0]  prev_complete_way;
 
   // CORRECTED LOOKUP
   // The compare ran one cycle before this stage: a hit on a way that the
   // previous allocate took is a miss, a miss on a tile that it took joins
   // that line, and a pending line finished now or one cycle ago is a hit.
+  // The set and tag compares against the previous lookup arrive registered.
   logic [7:0] class_hit;
   logic [7:0] class_pending;
   logic [7:0] class_miss;
   logic [1:0] class_way [8];
   logic [7:0] prev_match;
   logic [1:0] prev_match_way [8];
-  logic [15:0] prev_match_tag [8];
+  logic [7:0] prev_match_tag;
 
   always_comb begin
     for (int tap = 0; tap < 8; tap++) begin
       prev_match[tap] = 1'b0;
       prev_match_way[tap] = 2'd0;
-      prev_match_tag[tap] = 16'd0;
-      for (int other = 4*(tap/4); other < 4*(tap/4) + 4; other++) begin
-        if (prev_new[other] && prev_set[other] == tap_set[tap]) begin
+      prev_match_tag[tap] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (prev_new[4*(tap/4)+other] && lk_prev_set_eq[4*tap+other]) begin
           prev_match[tap] = 1'b1;
-          prev_match_way[tap] = prev_way[other];
-          prev_match_tag[tap] = prev_tag[other];
+          prev_match_way[tap] = prev_way[4*(tap/4)+other];
+          prev_match_tag[tap] = lk_prev_tag_eq[4*tap+other];
         end
       end
 
@@ -139,7 +140,7 @@ module miss_unit (
         class_hit[tap] = 1'b0;
       end
 
-      if (!lk_hit[tap] && !lk_pending[tap] && prev_match[tap] && tap_tag[tap] == prev_match_tag[tap]) begin
+      if (!lk_hit[tap] && !lk_pending[tap] && prev_match[tap] && prev_match_tag[tap]) begin
         class_pending[tap] = 1'b1;
         class_way[tap] = prev_match_way[tap];
       end
@@ -147,7 +148,7 @@ module miss_unit (
       if (lk_pending[tap]
           && ((fill_complete[tap/4] && fill_complete_set[4*(tap/4) +: 4] == tap_set[tap]
                && fill_complete_way[2*(tap/4) +: 2] == tap_way[tap])
-              || (prev_complete[tap/4] && prev_complete_set[4*(tap/4) +: 4] == tap_set[tap]
+              || (prev_complete[tap/4] && lk_done_set_eq[tap]
                   && prev_complete_way[2*(tap/4) +: 2] == tap_way[tap]))) begin
         class_pending[tap] = 1'b0;
         class_hit[tap] = 1'b1;
@@ -430,11 +431,8 @@ module miss_unit (
 
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < 8; tap++) begin
-      prev_set[tap] <= tap_set[tap];
       prev_way[tap] <= victim_way[tap];
-      prev_tag[tap] <= tap_tag[tap];
     end
-    prev_complete_set <= fill_complete_set;
     prev_complete_way <= fill_complete_way;
   end
 

@@ -101,6 +101,9 @@ module pattie_ndc (
   logic [15:0]   lk_quad;
   logic [63:0]   lk_fine_tag;
   logic [47:0]   lk_coarse_tag;
+  logic [31:0]   lk_prev_set_eq;
+  logic [31:0]   lk_prev_tag_eq;
+  logic [7:0]    lk_done_set_eq;
   logic [7:0]    lk_hit;
   logic [7:0]    lk_pending;
   logic [15:0]   lk_way;
@@ -160,6 +163,9 @@ module pattie_ndc (
     .lk_hit             (lk_hit),
     .lk_pending         (lk_pending),
     .lk_way             (lk_way),
+    .lk_prev_set_eq     (lk_prev_set_eq),
+    .lk_prev_tag_eq     (lk_prev_tag_eq),
+    .lk_done_set_eq     (lk_done_set_eq),
     .alloc_en           (alloc_en),
     .alloc_way          (alloc_way),
     .fill_complete      (fill_complete),
@@ -186,6 +192,9 @@ module pattie_ndc (
     .lk_hit              (lk_hit),
     .lk_pending          (lk_pending),
     .lk_way              (lk_way),
+    .lk_prev_set_eq      (lk_prev_set_eq),
+    .lk_prev_tag_eq      (lk_prev_tag_eq),
+    .lk_done_set_eq      (lk_done_set_eq),
     .line_valid          (line_valid),
     .line_pending        (line_pending),
     .alloc_en            (alloc_en),
