@@ -65,3 +65,11 @@ endef
 # SIMULATION
 # The project's own scan shift and four-state reset checks run in the simulator.
 SIM := taskset -c $(CPUS) poppy sim -nospecify --threads $(THREADS)
+
+# ACTIVITY
+# sim_activity FILE,SCOPE,FROM,TO,STATUS runs the simulator with the switching activity of the instance SCOPE
+# (dotted path) written to FILE as SAIF over FROM to TO in ps, arrays included, and ends the run at TO. The run then
+# exits 1, so sim_activity_ended TO,STATUS tells from the status file whether it ended there and nowhere else.
+sim_activity = $(SIM) +vcd_arrays --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4) \
+  --status $(5) --status-ended
+sim_activity_ended = grep -qx "timeout $(1)" $(2)
