@@ -14,6 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/hotspots.mk
 
 # STAGES
 # A stage runs again only when the content of one of its inputs changes; file dates do not count. The arguments
