@@ -23,8 +23,8 @@ set core [list \
   [list $margin [expr {$notch_y - $margin}] [expr {$notch_x - $margin}] [expr {[$die yMax] - $margin}]]]
 
 # ARRAY
-# The array's area is the box around the densest group of its cells: tiles of 10.8 um holding at least four of
-# them, joined to the fullest tile. Registers of the array that are placed out by the banks stay outside it.
+# The array's area is the box around the largest group of its cells: joined tiles of 10.8 um that hold at least
+# four of them each. Registers of the array that are placed out by the banks stay outside it.
 set tile [expr {round(10.8 * $dbu)}]
 set counts [dict create]
 set cells 0
@@ -36,19 +36,33 @@ foreach inst [$block getInsts] {
   incr cells
 }
 if {$cells < 100} { error "u_mac_array has only $cells cells" }
-set fullest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-set group [dict create $fullest 1]
-set queue [list $fullest]
-while {[llength $queue]} {
-  lassign [lindex $queue 0] column row
-  set queue [lrange $queue 1 end]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set next [list [expr {$column + $dx}] [expr {$row + $dy}]]
-      if {[dict exists $group $next] || ![dict exists $counts $next] || [dict get $counts $next] < 4} continue
-      dict set group $next 1
-      lappend queue $next
+set group {}
+set group_cells 0
+set seen [dict create]
+dict for {start count} $counts {
+  if {$count < 4 || [dict exists $seen $start]} continue
+  set members [dict create $start 1]
+  dict set seen $start 1
+  set queue [list $start]
+  set members_cells 0
+  while {[llength $queue]} {
+    set tile_key [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    incr members_cells [dict get $counts $tile_key]
+    lassign $tile_key column row
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set next [list [expr {$column + $dx}] [expr {$row + $dy}]]
+        if {[dict exists $seen $next] || ![dict exists $counts $next] || [dict get $counts $next] < 4} continue
+        dict set seen $next 1
+        dict set members $next 1
+        lappend queue $next
+      }
     }
+  }
+  if {$members_cells > $group_cells} {
+    set group $members
+    set group_cells $members_cells
   }
 }
 set array_box {}
@@ -63,8 +77,7 @@ foreach inst [$block getInsts] {
   set array_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
-set grouped [tcl::mathop::+ {*}[lmap key [dict keys $group] { dict get $counts $key }]]
-puts [format "TRACKS array: %d of %d cells in (%.2f, %.2f) to (%.2f, %.2f) um" $grouped $cells \
+puts [format "TRACKS array: %d of %d cells in (%.2f, %.2f) to (%.2f, %.2f) um" $group_cells $cells \
   {*}[lmap value $array_box { expr {$value / double($dbu)} }]]
 
 # TRACK SHARE
