@@ -39,6 +39,13 @@ endef
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
 
+# UNIT SIZES
+# Every unit of the top synthesized alone with the same settings, beside the figures of the flat run, which is
+# read and never rerun here.
+.PHONY: unit-sizes
+unit-sizes:
+	SYNTH="$(SYNTH)" THREADS=$(THREADS) tools/unit_sizes.sh $(BUILD)/unit_sizes $(TOP) $(BUILD)/synth/results.rpt $(RTL_FILES)
+
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	  flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl tools/tools.mk,$(call pnr_command,flow/floorplan.tcl),$(PNR_LOG_ERRORS))
