@@ -6,9 +6,10 @@ It takes hit records from the traversal unit, fetches the latent features of
 each hit from a small texture cache, blends them bilinearly and runs a
 16-16-8 int8 decoder selected by the hit's material set. Results leave in
 acceptance order. The block is one flat level, ``pattie_ndc``, in ASAP7 at
-943 ps, with eleven SRAM macros and about 50,000 placed cells. The ports and
-registers are specified in the Pattie-NDC interface note. This note gives the
-arithmetic, the structure, the floorplan and the clocking.
+943 ps, with eleven SRAM macros and about 107,000 placed cells (first
+estimated at 50,000, see Size and margins). The ports and registers are
+specified in the Pattie-NDC interface note. This note gives the arithmetic,
+the structure, the floorplan and the clocking.
 
 Targets
 -------
@@ -401,6 +402,98 @@ Size and margins
   that cycle.
 - Ports: every valid, ready and data bit is registered at the port, so the
   internal share of each budget is one wire and a buffer.
+
+Decoder size
+~~~~~~~~~~~~
+
+We keep ``MACS = 32``. At 40 the store would have to give 320 bits of
+weights a cycle, against its 256. At 24 we would save about 3,200 cells in
+the first synthesis (runs record synth_1), under 4% of the block, but the
+decoder takes 38 cycles for a lone hit, which puts the block at about 52
+cycles against the latency limit of 36. At 32 the block decodes one hit
+every 12 cycles with every tap hitting, and a lone hit takes 30 cycles (runs
+record signoff_2).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+We first estimated about 50,000 cells for the whole block, with no figure
+for each unit. The table gives each unit synthesized alone with the settings
+of the flat run (``make unit-sizes``, unit synthesis of e01e5b5). A unit's
+cells include its macros and clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - ``miss_unit``
+     - 41,260
+     - 6,281
+   * - ``coord_tag`` with both ``tag_array``
+     - 16,629
+     - 2,701
+   * - ``mac_array`` at ``MACS = 32``
+     - 14,331
+     - 1,794
+   * - ``latent_cache``
+     - 6,288
+     - 1,392
+   * - ``reg_file``
+     - 2,804
+     - 765
+   * - ``interp``
+     - 2,365
+     - 311
+   * - ``rob``
+     - 931
+     - 226
+   * - ``reg_port``
+     - 251
+     - 82
+   * - ``record_buf``
+     - 30
+     - 0
+   * - ``reset_sync``, three instances
+     - 15
+     - 6
+   * - sum of the units
+     - 84,904
+     - 13,558
+   * - whole block, flat synthesis of the same RTL
+     - 87,873
+     - 13,558
+   * - whole block, first estimate
+     - about 50,000
+     -
+
+The units sum to 2,969 cells (3.4%) fewer than the flat run. Registers agree
+unit by unit, so the difference lies in how the logic is mapped. The whole
+block synthesizes to 1.76 times the first estimate, and the miss unit alone
+holds 47% of it. Four units hold 92% of the cells:
+
+- ``miss_unit`` keeps a 24-bit wait vector for each of the 128 slots (3,072
+  flip-flops), loaded at allocation and cleared by up to two completions a
+  cycle. It also holds an 8-bit pin count for each of the 128 lines, raised
+  by eight taps and lowered by four reads a cycle, the LRU ages and request
+  entries of the lines, the 24-entry request table read by entry, and two
+  oldest-first selects over 128 slots.
+- ``coord_tag`` holds the tags of both grids in flip-flops (64 lines of 16
+  and of 12 bits), each line written from any of four taps. Its eight
+  lookups each read four ways through a 16:1 mux and compare them, and it
+  registers the compares against the previous lookup for the allocate stage.
+- ``mac_array`` has 32 int8 multipliers with registered 16-bit products, the
+  registered 256-bit weight word that fans out to all of them, and 24
+  accumulators of 20 bits.
+- ``latent_cache`` is mostly its four-beat fill buffer (1,024 flip-flops)
+  and the registered read data, while the eight banks take most of its area.
+
+The last layout placed 107,368 cells from 89,674 synthesized, 20% more
+(sign-off figures of runs record signoff_3). Placement and repair add the clock tree, hold and
+repair buffers (12,276 buffers in that layout), the scan-enable tree and
+lockup latch, and tie cells. The layout's 3,943 tap cells and its fillers are
+not in that count.
 
 Clocks and resets
 -----------------
