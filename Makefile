@@ -34,7 +34,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow model \
-  cts groute route finish final gds picture views lef liberty netlist spef sdc signoff
+  hotspots cts groute route finish final gds picture views lef liberty netlist spef sdc signoff
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -91,8 +91,30 @@ ci:
 # CLOCK TREE, ROUTING AND FINISH
 LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/tools.mk tools/layout_hooks.tcl
 
-cts: place
-	$(call stage,cts,$(BUILD)/place/placed.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/cts.tcl,$(call pnr_command,flow/cts.tcl),$(PNR_LOG_ERRORS))
+# HOT SPOTS
+# The virus drop of the placed design gives the hot-spot list (plan, Power). Straps and vias of each spot's own
+# net go over it, the drop is analysed again with them, and the tree keeps its buffers out of the listed tiles.
+HOTSPOT_LIST := $(BUILD)/hotspots/hot_spots.csv
+HOTSPOT_INPUTS = $(BUILD)/place/placed.v flow/virus_drop.tcl flow/hotspots.tcl scripts/hot_spots.py scripts/hotspots.mk \
+  scripts/power_tracks.tcl scripts/cell_models.tcl $(BENCH_FILES) $(wildcard tb/macros/*.sv)
+hotspot_make = $(MAKE) --no-print-directory -f Makefile
+
+hotspots: place
+	$(call stage,hotspots,$(BUILD)/place/placed.odb $(HOTSPOT_INPUTS) $(FLOW_COMMON) tools/tools.mk,\
+	  $(hotspot_make) virus VIRUS_NETLIST=$(BUILD)/place/placed.v && \
+	  $(hotspot_make) hotspots-analysis STAGE_DB=$(BUILD)/place/placed.odb HOTSPOTS_DIR=$(BUILD)/hotspots/before && \
+	  $(hotspot_make) power-tracks STAGE_DB=$(BUILD)/place/placed.odb HOTSPOTS_DIR=$(BUILD)/hotspots/before && \
+	  cp $(BUILD)/hotspots/before/hot_spots.csv $(HOTSPOT_LIST) && \
+	  HOT_SPOTS=$(HOTSPOT_LIST) $(call pnr_command,flow/hotspots.tcl) && \
+	  $(hotspot_make) hotspots-analysis STAGE_DB=$(BUILD)/hotspots/hotspots.odb HOTSPOTS_DIR=$(BUILD)/hotspots/after && \
+	  $(hotspot_make) power-tracks STAGE_DB=$(BUILD)/hotspots/hotspots.odb HOTSPOTS_DIR=$(BUILD)/hotspots/after,\
+	  $(PNR_LOG_ERRORS))
+	@grep -hE '^(HOTSPOT|DROP|TRACKS)' $(BUILD)/hotspots/hotspots.log $(BUILD)/hotspots/*/virus_drop.log \
+	  $(BUILD)/hotspots/*/power_tracks.log 2>/dev/null || true
+
+cts: hotspots
+	$(call stage,cts,$(BUILD)/hotspots/hotspots.odb $(HOTSPOT_LIST) $(CONSTRAINTS) $(LAYOUT_COMMON) flow/cts.tcl,\
+	  HOT_SPOTS=$(HOTSPOT_LIST) $(call pnr_command,flow/cts.tcl),$(PNR_LOG_ERRORS))
 
 groute: cts
 	$(call stage,groute,$(BUILD)/cts/cts.odb $(CONSTRAINTS) $(LAYOUT_COMMON) flow/groute.tcl,\
@@ -169,4 +191,4 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/reports $(BUILD)/eq $(BUILD)/early \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/finish $(BUILD)/final $(BUILD)/gds $(BUILD)/views
+	  $(BUILD)/hotspots $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/finish $(BUILD)/final $(BUILD)/gds $(BUILD)/views

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 
 # DESIGN
-read_stage $flow_dir/place/placed.odb
+read_stage $flow_dir/hotspots/hotspots.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -9,6 +9,62 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform estimates clock wires at 51 ohm/um; the trunks run on M5, at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 build_clock_tree
+
+# CLOCK BUFFERS OUT OF THE HOT SPOTS
+# A clock buffer switches every cycle, so none may stand in a tile of the hot-spot list, whatever its net. Each
+# one found there moves just past the nearest edge of the tile, and legalization below keeps it there.
+set spots {}
+set file [open $::env(HOT_SPOTS)]
+set header [split [gets $file] ,]
+while {[gets $file line] >= 0} {
+  if {$line eq ""} continue
+  set row [dict create {*}[concat {*}[lmap key $header value [split $line ,] { list $key $value }]]]
+  lappend spots [lmap key {x0 y0 x1 y1} { expr {round([dict get $row $key] * $dbu)} }]
+}
+close $file
+
+proc spot_of {x y} {
+  foreach spot $::spots {
+    lassign $spot x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $spot }
+  }
+  return ""
+}
+
+proc clock_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK" && ![string match clkbuf* [$inst getName]]} continue
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+set margin [expr {round(0.5 * $dbu)}]
+set moved 0
+foreach inst [clock_buffers $block] {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set spot [spot_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$spot eq ""} continue
+  lassign $spot x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach candidate [list [list [expr {$x0 - $width - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+      [list $x [expr {$y0 - $height - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+    lassign $candidate cx cy
+    if {[spot_of [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]] ne ""} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
+  }
+  if {$best eq ""} continue
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
+}
+puts "CLOCK $moved clock buffers moved out of [llength $spots] hot-spot tiles"
 
 # MACRO CLOCKS
 # Each macro must take its clock from its own access gate, so that an idle macro draws no clock power.
@@ -59,6 +115,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 report_stage cts
+set inside 0
+foreach inst [clock_buffers $block] {
+  set box [$inst getBBox]
+  if {[spot_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] ne ""} { incr inside }
+}
+puts "CHECK clock buffers in hot-spot tiles after legalization: $inside"
 
 # SCAN ENABLE
 # scan_en reaches every scan flip-flop and clock gate, so it must arrive through a buffer tree.
