@@ -46,11 +46,12 @@ set core_north [expr {$height - $m}]
 set arm_east [expr {$half_width - $m}]
 
 # BANK BLOCK
-# Four columns of two stacked banks, the upper one on the next grid step above the lower. Columns 0 and 1 hold the fine grid, 2 and 3 the coarse grid. Each pair faces
+# Four columns of two stacked banks, the upper one on the next grid step above the lower. The block stops short
+# of the arm's east edge by the corner gap, which is the routing channel at the inner corner between the arms. Columns 0 and 1 hold the fine grid, 2 and 3 the coarse grid. Each pair faces
 # its pins into one channel, where the blend of that grid sits; the two pairs stand back to back with only their
 # halos between them. A channel is at least the two halos and one row of the shortest length that gets a tap.
 lassign [master_size [dict get $banks 0]] bank_width bank_height
-set free [expr {$arm_east - $core_west - 4 * $bank_width}]
+set free [expr {$arm_east - $core_west - 4 * $bank_width - $corner_gap}]
 set channel [expr {max($bank_channel, 2 * $macro_halo + $min_row_length)}]
 set strip [expr {$free - 2 * $channel}]
 if {$strip < $macro_halo + $min_row_length + $macro_halo} {

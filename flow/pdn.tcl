@@ -27,10 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # Every macro stands upright and takes its supply on horizontal M4 rails. M5 straps cross the rails and join the
-# core grid's M6.
+# core grid's M6. The macros' supply pins were the worst points of the virus drop, so their straps are dense.
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo $macro_halo \
   -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -26,19 +26,25 @@ set die_size {283.392 190.080}
 set macro_halo 5.0
 set min_row_length 14.0
 set bank_channel 25.0
+# Free width between the bank block and the west arm's east core edge. Wires between the two arms cross the inner
+# corner there; the macro halo still covers it, so it holds no row too short for a tap.
+set corner_gap 4.0
 
 # PINS
 set pin_hor_layer M4
 set pin_ver_layer M5
 
 # POWER GRID
-# The straps repeat every 5.4 um, which puts a via stack from the rails to M5 every 2.7 um along a row and gives
-# the macro grids twice the M6 crossings. At 10.8 um the power virus dropped 2.8% on VDD, mostly on the way down
-# from M8 to the rails; M7 kept its metal, in thinner straps at the shorter pitch.
+# The base grid is the lightest that passed the drop bar with margin in every region in the trials at route_3:
+# M5 and M6 straps every 5.4 um, which puts a via stack from the rails to M5 every 2.7 um along a row, and M7 every
+# 10.8 um. Local hot spots of the virus drop get straps of their own net after placement (hot-spot stage), and the
+# macro supply pins get twice the M5 straps of before in the macro grids.
 set rail_width 0.018
 set strap_layers {M5 M6 M7}
-set strap_width {M5 0.12 M6 0.288 M7 0.288}
-set strap_pitch {M5 5.4 M6 5.4 M7 5.4}
+set strap_width {M5 0.12 M6 0.288 M7 0.544}
+set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
+set macro_strap_width 0.12
+set macro_strap_pitch 1.08
 set mesh_width 1.6
 set mesh_pitch 8.0
 set bump_pitch 50.0
@@ -62,7 +68,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
 set setup_margin 0
 set area_per_period 20
 # Hold is repaired at FF to this slack on top of the 8 ps uncertainty, to cover extraction after routing.
-set hold_margin 10
+set hold_margin 13
 
 # CLOCK TREE
 # The tree is built of strong LVT buffers and estimated on M5, the layer that its trunks take. Skew stays within
