@@ -205,6 +205,67 @@ if {$moved || $delayed} {
 repair_extracted $rules
 report_stage eco
 
+# VT RECOVERY
+# Cells with setup slack to spare go back from SLVT to LVT, which leaks less; the footprints are equal, so the
+# routes stay. The most slack goes first, in batches, and a batch's cells on paths that fall under the recovery
+# margin go back to SLVT.
+extract_parasitics -for_timing -ext_model_file $rules
+set recovery_slack 40
+set recovery_margin 12
+set batch_size 3000
+proc lvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lvt_name]} { return "" }
+  return [[ord::get_db] findMaster $lvt_name]
+}
+proc cell_setup_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[lvt_master $inst] eq ""} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+  set slack [cell_setup_slack $inst]
+  if {$slack >= $recovery_slack} { lappend candidates [list $slack $inst] }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+set recovered 0
+set returned 0
+for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+  set batch {}
+  foreach item [lrange $candidates $first [expr {$first + $batch_size - 1}]] {
+    set inst [lindex $item 1]
+    set slvt_master [$inst getMaster]
+    $inst swapMaster [lvt_master $inst]
+    lappend batch [list $inst $slvt_master]
+  }
+  while {[worst_slack -max] < $recovery_margin && [llength $batch]} {
+    set kept {}
+    foreach item $batch {
+      lassign $item inst slvt_master
+      if {[cell_setup_slack $inst] < $recovery_margin} {
+        $inst swapMaster $slvt_master
+        incr returned
+      } else {
+        lappend kept $item
+      }
+    }
+    if {[llength $kept] == [llength $batch]} break
+    set batch $kept
+  }
+  incr recovered [llength $batch]
+  puts [format "VT batch from %d: %d cells to LVT, setup WNS %.1f ps" $first [llength $batch] [worst_slack -max]]
+}
+puts "VT $recovered cells back to LVT, $returned returned to SLVT, of [llength $candidates] with $recovery_slack ps of slack"
+report_stage vt_recovery
+
 # FILL
 filler_placement $filler_cells
 check_placement -verbose
