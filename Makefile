@@ -143,32 +143,46 @@ LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own corner, from a copy of the functional constraints without
-# the driving cell.
-VIEWS := $(BUILD)/views
+# Every view comes from the final layout, and the drop data from the whole sign-off run of that same layout. The
+# timing views are written in one session a corner, from copies of the mode constraints without the driving cell.
+VIEWS ?= $(BUILD)/views
+VIEWS_SIGNOFF ?= build/signoff/$(TOP)
+view_command = VIEWS=$(VIEWS) $(call pnr_command,flow/views.tcl)
 
-$(VIEWS)/func.sdc: constraints/func.sdc constraints/common.sdc
+.PHONY: ir activity
+
+sdc:
 	@mkdir -p $(VIEWS)
 	sed '/set_driving_cell/d' constraints/common.sdc > $(VIEWS)/common.sdc
-	sed 's#constraints/common.sdc#$(VIEWS)/common.sdc#' constraints/func.sdc > $@
+	for mode in func shift; do sed 's#constraints/common.sdc#$(VIEWS)/common.sdc#' constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc; done
 
-lef: final
+lef netlist &: final
 	@mkdir -p $(VIEWS)
-	VIEW=lef $(call pnr_command,flow/views.tcl) > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
+	VIEW=layout $(view_command) > $(VIEWS)/layout.log 2>&1 || { tail -20 $(VIEWS)/layout.log; exit 1; }
+	@grep '^VIEWS' $(VIEWS)/layout.log
 
-liberty: final $(VIEWS)/func.sdc
-	for corner in SS FF; do \
-	  CORNER=$$corner VIEW=lib $(call pnr_command,flow/views.tcl) > $(VIEWS)/lib_$$corner.log 2>&1 || { tail -20 $(VIEWS)/lib_$$corner.log; exit 1; }; \
+liberty: final sdc
+	@for corner in SS FF; do \
+	  CORNER=$$corner VIEW=timing $(view_command) > $(VIEWS)/timing_$$corner.log 2>&1 || { tail -20 $(VIEWS)/timing_$$corner.log; exit 1; }; \
+	  if grep -E '$(PNR_LOG_ERRORS)' $(VIEWS)/timing_$$corner.log; then echo "liberty: FAIL on the messages above"; exit 1; fi; \
+	  grep '^VIEWS' $(VIEWS)/timing_$$corner.log; \
 	done
 
-netlist spef: final
+spef: final
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
+	cp $(BUILD)/final/$(TOP).spef $(VIEWS)/
 
-sdc: liberty
+ir: final
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) scripts/ir_views.py $(VIEWS_SIGNOFF) $(BUILD)/final/$(TOP).def $(BUILD)/floorplan/bumps.csv $(VIEWS)
 
-views: gds lef liberty netlist spef sdc
+activity: final
+	@mkdir -p $(VIEWS)
+	SIM="$(SIM)" scripts/virus_activity.sh $(BUILD)/final/$(TOP).v $(VIEWS) $(BUILD)/activity
+
+views: gds lef netlist liberty spef sdc ir activity
 	cp $(BUILD)/final/$(TOP).gds $(VIEWS)/
+	rm -f $(VIEWS)/common.sdc $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/$(TOP).box.lef
 	ls -l $(VIEWS)
 
 # SIGN-OFF
