@@ -149,7 +149,7 @@ VIEWS ?= $(BUILD)/views
 VIEWS_SIGNOFF ?= build/signoff/$(TOP)
 view_command = VIEWS=$(VIEWS) $(call pnr_command,flow/views.tcl)
 
-.PHONY: ir activity
+.PHONY: ir activity views-check views-check-cases
 
 sdc:
 	@mkdir -p $(VIEWS)
@@ -184,6 +184,50 @@ views: gds lef netlist liberty spef sdc ir activity
 	cp $(BUILD)/final/$(TOP).gds $(VIEWS)/
 	rm -f $(VIEWS)/common.sdc $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/$(TOP).box.lef
 	ls -l $(VIEWS)
+
+# READ-BACK
+# Each view is read once by the tool that the top uses for it: the layout tool for the abstract, the netlist and the
+# activity, the timer for the models and the mode constraints on the netlist with its parasitics, KLayout for the GDS.
+# A read fails on an error, on its own findings (READ FAIL), on any warning that names a view file, and on a
+# constraint that matches nothing. Its READ lines go to views_check.log.
+VIEWS_CHECK = $(VIEWS)/check
+TIMER = taskset -c $(CPUS) sta -threads $(THREADS) -no_splash -exit
+VIEW_LOG_ERRORS = ^Error|^\[ERROR|^READ FAIL|[Ww]arning.*$(VIEWS)/|(STA-0|Warning )(349|363|366|367|371|471|472|473|474)\b
+
+define read_view
+	@$(2) > $(VIEWS_CHECK)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -E '$(VIEW_LOG_ERRORS)' $(VIEWS_CHECK)/$(1).log; then \
+	  tail -3 $(VIEWS_CHECK)/$(1).log; echo "views-check: FAIL on $(1) (exit $$status), see $(VIEWS_CHECK)/$(1).log"; exit 1; fi; \
+	grep '^READ' $(VIEWS_CHECK)/$(1).log | sed 's/^/$(1): /' | tee -a $(VIEWS)/views_check.log
+endef
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@{ echo "READ-BACK of $(VIEWS), layout $(BUILD)/final/$(TOP).def"; \
+	  echo "sha256 $$(sha256sum $(BUILD)/final/$(TOP).def | cut -c1-16), sources $$(git rev-parse --short HEAD)"; } > $(VIEWS)/views_check.log
+	$(call read_view,layout,VIEWS=$(VIEWS) BUMPS=$(BUILD)/floorplan/bumps.csv $(PNR) scripts/views_read_layout.tcl)
+	$(call read_view,model_SS,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=model CORNER=SS $(TIMER) scripts/views_read_timing.tcl)
+	$(call read_view,model_FF,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=model CORNER=FF $(TIMER) scripts/views_read_timing.tcl)
+	$(call read_view,func_SS,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=netlist MODE=func CORNER=SS $(TIMER) scripts/views_read_timing.tcl)
+	$(call read_view,func_FF,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=netlist MODE=func CORNER=FF $(TIMER) scripts/views_read_timing.tcl)
+	$(call read_view,shift_SS,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=netlist MODE=shift CORNER=SS $(TIMER) scripts/views_read_timing.tcl)
+	$(call read_view,shift_FF,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=netlist MODE=shift CORNER=FF $(TIMER) scripts/views_read_timing.tcl)
+	$(call read_view,activity,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=activity CORNER=SS ACTIVITY_HOOKS=tools/activity_hooks.tcl $(PNR) scripts/views_read_timing.tcl)
+	$(call read_view,data,taskset -c $(CPUS) $(PYTHON_EXE) scripts/views_read_data.py $(VIEWS) 283.392 190.080)
+	@echo "views-check: PASS, see $(VIEWS)/views_check.log"
+
+# Each case spoils one view with a sed script, and the read-back must reject the item that the case is named after.
+views-check-cases:
+	@mkdir -p $(VIEWS_CHECK)/cases
+	@for case in tests/cases/views/lef_*.sed; do \
+	  item=$$(basename $$case .sed | sed 's/^lef_//'); log=$(VIEWS_CHECK)/cases/$$item.log; \
+	  sed -f $$case $(VIEWS)/$(TOP).lef > $(VIEWS_CHECK)/cases/$$item.lef; \
+	  VIEWS=$(VIEWS) BUMPS=$(BUILD)/floorplan/bumps.csv LEF=$(VIEWS_CHECK)/cases/$$item.lef $(PNR) scripts/views_read_layout.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^READ FAIL.* $$item[ ,]" $$log; then \
+	    echo "views-check-cases: $$case rejected: $$(grep -m1 "^READ FAIL.* $$item[ ,]" $$log)"; \
+	  else echo "views-check-cases: FAIL, $$case was not rejected on $$item, see $$log"; exit 1; fi; \
+	done
 
 # SIGN-OFF
 # The whole run from a clean checkout. Its verdict and the project's own checks are all run before make fails.

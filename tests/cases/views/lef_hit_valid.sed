@@ -1,0 +1,1 @@
+/^  PIN hit_valid$/,/^  END hit_valid$/d
