@@ -240,6 +240,7 @@ signoff: gds
 	$(call pnr_command,scripts/check_floorplan.tcl) > $(SIGNOFF_OUT).check_floorplan.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/floorplan/bumps.csv $(SIGNOFF_OUT)/ir_map.png || status=1; \
 	$(MAKE) check-own CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) views views-check || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS
