@@ -211,7 +211,7 @@ report_stage eco
 # margin go back to SLVT.
 extract_parasitics -for_timing -ext_model_file $rules
 set recovery_slack 40
-set recovery_margin 12
+set recovery_margin 20
 set batch_size 3000
 proc lvt_master {inst} {
   set name [[$inst getMaster] getName]

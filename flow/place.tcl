@@ -19,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
 buffer_ports
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -52,7 +52,10 @@ set bump_size 16.0
 set tap_distance 25
 
 # PLACEMENT
-set place_density 0.62
+# The target density sits just above the starting utilization. At 0.62, with the timing-driven placer alone, the
+# south strip under the bank block packed tighter than its horizontal tracks allowed and global routing overflowed
+# by 18 tracks; routability-driven placement and 0.55 left none.
+set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 
