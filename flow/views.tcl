@@ -62,7 +62,7 @@ if {$view eq "layout"} {
   puts "VIEWS timing model at $corner_name"
 
   # MODE CONSTRAINTS
-  # Written at the slow corner, where the port budgets take the mean clock arrival of the sign-off corner.
+  # Written in the slow corner's session, so the port delays count from the mean clock arrival at SS.
   if {$corner_name eq "SS"} {
     write_sdc $out/$top.func.sdc
     set_mode shift
