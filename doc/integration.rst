@@ -116,7 +116,7 @@ names a view file (a Liberty, LEF or SPEF line that could not be read) and on
 a constraint that matches nothing, the same messages that fail a flow stage.
 The figures below are from the views of the final layout that the third
 sign-off run judged (DEF sha256 ``c75ead9361a622ae``), written and read with
-``make views views-check`` at commit 3b25d71.
+``make views views-check`` at commit 81c29ea.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,8 @@ sign-off run judged (DEF sha256 ``c75ead9361a622ae``), written and read with
    * - netlist, parasitics and mode constraints
      - timer: netlist linked, SPEF, each mode's SDC, ``check_setup -verbose``
        and ``report_checks`` at SS and FF
-     - every loaded net annotated (17 unused adder outputs have no net);
+     - every loaded net annotated (17 unused adder outputs, which drive
+       nothing, have no parasitics);
        ``check_setup`` clean in both modes; slack in the table below
    * - activity
      - layout tool: netlist at SS with the functional SDC and the SPEF, the
