@@ -2143,6 +2143,79 @@ module pattie_ndc_tb;
       expect_read(ERROR, 32'h0, "ERROR after the LRU cases");
     endtask
 
+    // PIN HANDOVER
+
+    // Two equal all-hit hits on fine line (set pair % 16, way pair / 16) and the coarse line of
+    // the same set and way, accepted gap cycles apart. Counts the cycles with hit_ready low until
+    // both have retired.
+    task pin_handover(int pair, int gap, output int low_cycles);
+      int fine_u;
+      int fine_v;
+      int coarse_u;
+      int coarse_v;
+      int accepted;
+      int apart;
+      logic [63:0] hit;
+      pool_tile(pair % 16, pair / 16, fine_u, fine_v);
+      pool_tile(16 + pair % 16, pair / 16, coarse_u, coarse_v);
+      hit = tile_hit(fine_u, fine_v, coarse_u, coarse_v);
+      accepted = accepted_count;
+      send(hit);
+      if (gap == 1) begin
+        send(hit);
+      end else begin
+        while (accepted_count == accepted)
+          wait_core(1);
+        repeat (gap - 2)
+          wait_core(1);
+        send(hit);
+      end
+      while (accepted_count < accepted + 2)
+        wait_core(1);
+      apart = int'(inflight[$].accept_cycle - inflight[$ - 1].accept_cycle);
+      if (apart != gap)
+        fail($sformatf("pin handover %0d: hits accepted %0d cycles apart, expected %0d", pair, apart, gap));
+      low_cycles = 0;
+      while (inflight.size() > 0) begin
+        wait_core(1);
+        if (hit_ready !== 1'b1)
+          low_cycles++;
+      end
+      repeat (4) begin
+        wait_core(1);
+        if (hit_ready !== 1'b1)
+          low_cycles++;
+      end
+    endtask
+
+    // A pin released and taken in one cycle must not set the retry request. A lone hit pins its
+    // lines in cycle 4 after acceptance and releases the fine line in cycle 5 and the coarse line
+    // in cycle 6, so a gap of 1 hands the fine line from the first hit to the second and a gap of
+    // 2 the coarse line. Each pin count that falls to zero holds hit_ready low for one cycle: the
+    // second hit's two lines always, and the first hit's lines that the second had not yet taken.
+    task pin_handover_cases();
+      int fine_u;
+      int fine_v;
+      int coarse_u;
+      int coarse_v;
+      int low_cycles;
+      shadow_invalidate();
+      for (int pair = 0; pair < 64; pair++) begin
+        pool_tile(pair % 16, pair / 16, fine_u, fine_v);
+        pool_tile(16 + pair % 16, pair / 16, coarse_u, coarse_v);
+        send(tile_hit(fine_u, fine_v, coarse_u, coarse_v));
+        wait_drained(2000);
+      end
+      for (int pair = 0; pair < 64; pair++)
+        for (int gap = 1; gap <= 3; gap++) begin
+          pin_handover(pair, gap, low_cycles);
+          if (low_cycles != 1 + gap)
+            fail($sformatf("pin handover, fine and coarse way %0d of set %0d, gap %0d: hit_ready low %0d cycles, expected %0d",
+                           pair / 16, pair % 16, gap, low_cycles, 1 + gap));
+        end
+      expect_read(ERROR, 32'h0, "ERROR after the pin handover cases");
+    endtask
+
     task run_hazards();
       logic [47:0] tile;
       int first;
@@ -2210,6 +2283,9 @@ module pattie_ndc_tb;
 
       // Both grids against a shadow of their tags and LRU order
       lru_cases();
+
+      // Pins released and taken in one cycle, on every line of both grids
+      pin_handover_cases();
       fill_latency = 12;
 
       // R3: back-to-back hits in one set, one of them taking the other's way as victim
