@@ -1,5 +1,6 @@
 import argparse
 import csv
+import math
 import re
 import sys
 from pathlib import Path
@@ -68,7 +69,9 @@ def tiles(rows, size):
     # so a tile takes the region that most of its named cells belong to, or the macro's where a macro pin is worst.
     grid = {}
     for instance, x, y, drop in rows:
-        key = (int(x // size), int(y // size))
+        # A node on a tile edge (a rail on a row boundary) belongs to the tile above or to the right; floor
+        # division alone put y = 54.0 into the tile below, since 54.0 / 10.8 falls just short of 5.
+        key = (math.floor(x / size + 1e-6), math.floor(y / size + 1e-6))
         tile = grid.setdefault(key, {"drop": 0.0, "worst": "", "units": {}})
         if drop > tile["drop"]:
             tile["drop"] = drop
