@@ -34,6 +34,7 @@ proc inside {box spot} {
 # one), with the via stacks down to the rails and up to M8, first over the whole core. The pieces over its spots are kept and the rest is removed
 # again, so that the other net and the signal tracks outside the spots lose nothing.
 set straps_added 0
+set min_piece [expr {round(1.08 * $dbu)}]
 set vias_added 0
 foreach net {VDD VSS} {
   set net_spots [dict get $spots $net]
@@ -79,13 +80,14 @@ foreach net {VDD VSS} {
         }
         continue
       }
+      # A piece that only grazes a tile, where a strap ends at a macro, holds no via and is left out.
       foreach spot $net_spots {
         lassign $spot sx0 sy0 sx1 sy1
         if {$y1 - $y0 > $x1 - $x0} {
-          if {$x0 < $sx0 || $x1 > $sx1 || $y1 <= $sy0 || $y0 >= $sy1} continue
+          if {$x0 < $sx0 || $x1 > $sx1 || min($y1, $sy1) - max($y0, $sy0) < $min_piece} continue
           odb::dbSBox_create $wire $layer $x0 [expr {max($y0, $sy0)}] $x1 [expr {min($y1, $sy1)}] $type
         } else {
-          if {$y0 < $sy0 || $y1 > $sy1 || $x1 <= $sx0 || $x0 >= $sx1} continue
+          if {$y0 < $sy0 || $y1 > $sy1 || min($x1, $sx1) - max($x0, $sx0) < $min_piece} continue
           odb::dbSBox_create $wire $layer [expr {max($x0, $sx0)}] $y0 [expr {min($x1, $sx1)}] $y1 $type
         }
         incr straps_added
