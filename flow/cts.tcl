@@ -12,7 +12,7 @@ build_clock_tree
 
 # CLOCK BUFFERS OUT OF THE HOT SPOTS
 # A clock buffer switches every cycle, so none may stand in a tile of the hot-spot list, whatever its net. Each
-# one found there moves just past the nearest edge of the tile, and legalization below keeps it there.
+# one found there moves 2 um past the nearest edge of the tile, and one that legalization pushes back moves again.
 set spots {}
 set file [open $::env(HOT_SPOTS)]
 set header [split [gets $file] ,]
@@ -42,28 +42,34 @@ proc clock_buffers {block} {
   return $found
 }
 
-set margin [expr {round(0.5 * $dbu)}]
-set moved 0
-foreach inst [clock_buffers $block] {
-  set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  set spot [spot_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$spot eq ""} continue
-  lassign $spot x0 y0 x1 y1
-  lassign [$inst getLocation] x y
-  set best {}
-  foreach candidate [list [list [expr {$x0 - $width - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
-      [list $x [expr {$y0 - $height - $margin}]] [list $x [expr {$y1 + $margin}]]] {
-    lassign $candidate cx cy
-    if {[spot_of [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]] ne ""} continue
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
+proc move_out_of_spots {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(2.0 * $dbu)}]
+  set moved 0
+  foreach inst [clock_buffers $block] {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set spot [spot_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$spot eq ""} continue
+    lassign $spot x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach candidate [list [list [expr {$x0 - $width - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+        [list $x [expr {$y0 - $height - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+      lassign $candidate cx cy
+      if {[spot_of [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]] ne ""} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
+    }
+    if {$best eq ""} continue
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
   }
-  if {$best eq ""} continue
-  $inst setLocation [lindex $best 1] [lindex $best 2]
-  incr moved
+  return $moved
 }
+
+set moved [move_out_of_spots $block]
 puts "CLOCK $moved clock buffers moved out of [llength $spots] hot-spot tiles"
 
 # MACRO CLOCKS
@@ -113,6 +119,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+# Legalization can push a moved buffer back over a tile edge; such a buffer moves again.
+for {set round 0} {$round < 3 && [move_out_of_spots $block]} {incr round} {
+  detailed_placement
+}
 check_placement -verbose
 report_stage cts
 set inside 0
@@ -121,6 +131,7 @@ foreach inst [clock_buffers $block] {
   if {[spot_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] ne ""} { incr inside }
 }
 puts "CHECK clock buffers in hot-spot tiles after legalization: $inside"
+if {$inside} { error "$inside clock buffers stand in hot-spot tiles" }
 
 # SCAN ENABLE
 # scan_en reaches every scan flip-flop and clock gate, so it must arrive through a buffer tree.

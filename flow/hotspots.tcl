@@ -9,15 +9,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # HOT-SPOT LIST
-# One row a tile of one net whose virus drop at placement is over the stage's threshold (plan, Power).
+# One row a tile of one net whose virus drop at placement is over the stage's threshold (plan, Power). The straps
+# reach one row pair past each edge of the tile, so that the rails on its edges get via stacks too: the worst
+# nodes of the virus drop lay on such a rail, at the halo edge above the weight store.
+set spot_margin [expr {round(0.54 * $dbu)}]
 set spots {VDD {} VSS {}}
 set file [open $::env(HOT_SPOTS)]
 set header [split [gets $file] ,]
 while {[gets $file line] >= 0} {
   if {$line eq ""} continue
   set row [dict create {*}[concat {*}[lmap key $header value [split $line ,] { list $key $value }]]]
-  set box [lmap key {x0 y0 x1 y1} { expr {round([dict get $row $key] * $dbu)} }]
-  dict lappend spots [dict get $row net] $box
+  lassign [lmap key {x0 y0 x1 y1} { expr {round([dict get $row $key] * $dbu)} }] x0 y0 x1 y1
+  dict lappend spots [dict get $row net] \
+    [list [expr {$x0 - $spot_margin}] [expr {$y0 - $spot_margin}] [expr {$x1 + $spot_margin}] [expr {$y1 + $spot_margin}]]
 }
 close $file
 foreach net {VDD VSS} { puts "HOTSPOT $net: [llength [dict get $spots $net]] tiles" }
