@@ -42,6 +42,23 @@ proc clock_buffers {block} {
   return $found
 }
 
+# A place is free for a moved buffer if it lies in the core, outside every tile and outside every macro's halo.
+proc free_place {block x y} {
+  global macro_halo
+  if {[spot_of $x $y] ne ""} { return 0 }
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc move_out_of_spots {block} {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round(2.0 * $dbu)}]
@@ -58,7 +75,7 @@ proc move_out_of_spots {block} {
     foreach candidate [list [list [expr {$x0 - $width - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
         [list $x [expr {$y0 - $height - $margin}]] [list $x [expr {$y1 + $margin}]]] {
       lassign $candidate cx cy
-      if {[spot_of [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]] ne ""} continue
+      if {![free_place $block [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]]} continue
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
     }
