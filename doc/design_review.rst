@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan had two reviews against the requirements, and the protocol models
-were run on the miss handling rules. Each row gives the failing
+The plan had two reviews against the requirements, the protocol models were
+run on the miss handling rules, and the closure changes had a review of
+their own. Each row gives the failing
 case in short, its severity, the fix now in the specification (or the reason
 for none) and the test or run that covers it. Bench runs are the
 ``+test=NAME`` runs of the top-level testbench.
@@ -157,6 +158,55 @@ Second review
        checkerboard; the IR analysis is fed only at those pads (plan,
        Power).
      - IR analysis of the power virus with the checkerboard pad list
+
+Closure review
+--------------
+
+The plan change for timing closure and the power grid (a lighter base grid,
+a hot-spot stage after placement, the allocate stage's compares registered
+one stage earlier) had its own review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A base grid sized for the mean current, with M5 to M7 at 10.8 um,
+       fails the drop bar in every region once the drop is scaled by
+       region, so local straps alone cannot close it.
+     - serious
+     - The base grid is the lightest that passed in every region with
+       margin (M5 and M6 at 5.4 um, M7 at 10.8 um), and hot spots get
+       straps on top (plan, Power).
+     - route_4: drop by region and net, and power tracks by layer over the
+       array, before and after; signoff_4 ``ir``
+   * - C2
+     - Reading the set state one stage earlier gains nothing while the
+       victim choice waits for the same cycle's lookup.
+     - wrong for the design as built
+     - None needed: the allocate stage already corrects a one-cycle-old
+       lookup. What was moved a stage earlier is the set and tag compare
+       between that lookup and the one before it (plan, Allocate stage).
+     - route_4: path report at finish before and after the change
+   * - C3
+     - Spreading clock buffers away from hot spots and the clock ECO can
+       undo each other, so a spot cleared before the ECO can come back.
+     - serious
+     - Stage order: hot spots at placement, clock buffers kept out of them
+       when the tree is built, no clock buffer moved after the ECO, and the
+       drop judged on the database after the last timing change.
+     - route_4 stage log (clock buffers in spots); signoff_4 ``ir`` on the
+       final database
+   * - C4
+     - Straps added in pairs spend tracks on a net that needs none.
+     - minor
+     - Straps of the spot's own net only, from a hot-spot list per net.
+     - route_4 hot-spot list, one row per net and tile
 
 Protocol models
 ---------------

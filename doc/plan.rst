@@ -297,6 +297,15 @@ lookup with what changed in between:
 - a pending hit whose line completes in this or the previous cycle becomes a
   hit.
 
+The lookup being corrected and the one before it both sit one stage
+earlier in the coordinate and tag unit, so that unit registers the set and
+tag compares between every tap and the four taps of its grid in the previous
+lookup (``lk_prev_set_eq``, ``lk_prev_tag_eq``), and the set compare against
+its grid's completion one cycle earlier (``lk_done_set_eq``). The allocate
+stage then reads one bit for each pair, gated by whether that tap allocated.
+The compares had been the first seven gates of its longest path (runs
+record route_4).
+
 These corrections close review finding R3 without putting the victim choice
 behind the compare in one cycle. The plan had asked instead to exclude from
 the victim choice every way that the lookup stage hits in the same cycle;
@@ -511,12 +520,14 @@ Without that, a core that leaves reset before the ``clk_reg`` side has
 cleared its request flag at power-up would run a command with a random
 address. Reset effects and minimum lengths are in the interface note.
 
-The layout's last step borrows time along the miss unit's allocate path,
-which runs from the set index registers (``lk_set``, ``prev_set``) through
-about 35 gates. Registers that capture on that path and keep slack onward are
-clocked through an added leaf buffer, and the set index registers launch from
-one or two levels higher in the tree. Registers on port paths keep the tree's
-own arrival, so the port timing seen at integration is unchanged.
+The layout meets setup at SS before its last step. That step, an ECO on
+the routed database, then adds margin with useful skew: a register that
+captures a near miss and keeps slack onward is clocked through an added leaf
+buffer, and a register that launches near misses moves one or two levels up
+the tree. Registers on port paths keep the tree's own arrival, so the port
+timing seen at integration is unchanged. The same step then puts cells with
+40 ps of slack or more back from SLVT to LVT, and returns any that leave a
+path under 20 ps.
 
 Test
 ----
@@ -586,10 +597,16 @@ Power
 -----
 
 Rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9 under the
-bumps. The straps repeat every 5.4 um on each layer (M5 0.12 um, M6 and M7
-0.288 um wide), so each row's rails reach M5 through a via stack every 2.7 um
-and each macro grid meets twice as many M6 straps as at 10.8 um. The mesh is
-1.6 um wide on an 8 um pitch, and M8 and M9 carry nothing else. The bumps lie on one 50 um lattice shared by both supplies, with
+bumps. The base grid is the lightest that passed the drop bar in every region
+in the trials of runs record route_3: M5 (0.12 um) and M6 (0.288 um) straps
+every 5.4 um, so each row's rails reach M5 through a via stack every 2.7 um,
+and M7 straps (0.544 um) every 10.8 um. A base grid sized for the mean
+current, with all three layers at 10.8 um, failed in every region once the
+drop was scaled by region. The macros take their supply on M4 rails, and
+their macro grids cross those rails with M5 straps every 1.08 um, twice as
+dense as before, because the macro supply pins were the worst points of the
+drop. The mesh is 1.6 um wide on an 8 um pitch, and M8 and M9 carry nothing
+else. The bumps lie on one 50 um lattice shared by both supplies, with
 VDD and VSS alternating in a checkerboard, so each supply has a bump every
 50 um along the diagonals and about one bump per 5,000 um2 of the L. Each
 bump is a 16 um pad, kept only where the pad lies wholly over the L, and the
@@ -603,3 +620,35 @@ The drop limit is 3% of 0.63 V at 1.25 times the power-virus power, which is
 current. Power is taken at the SS corner with the macros at 2.0 mW a bank,
 3.5 mW for the weight store and 1.5 mW a two-port buffer on top of their
 Liberty power. These SRAM figures rest on abstract models and are estimates.
+
+Hot spots
+~~~~~~~~~
+
+Hot spots are found on the placed design, before the clock tree, by the
+layout tool's own static drop analysis (``make hotspots``). The activity is a
+gate-level simulation of the placed netlist running the testbench's virus
+test, over the window that the test prints. Each macro draws its fixed power
+from the specification, and each net is fed over the M9 pieces under its
+pads. The rule is per net, since the two nets have their worst points in
+different places:
+
+- the core is cut into 10.8 um tiles, and a tile of one net is a hot spot
+  when its worst node drops more than 10.3 mV on that net;
+- 10.3 mV is the bar (15.1 mV) less 1 mV of margin, less 1.35 mV for the
+  growth from placement to the final layout (clock tree and repair buffers),
+  less 2.4 mV that sign-off read above this analysis on the same final
+  layout. Both allowances were measured on the signoff_3 layout. Most of the
+  second is macro power, which sign-off adds to the macros' Liberty power
+  (42.4 mW in all, against 22.5 mW of fixed figures here).
+
+Each hot spot gets straps of its own net only: one more M5 and one more M7
+strap between each of the net's straps and the next strap of the other net,
+cut to the tile, with via stacks down to the rails and up to M8. The other
+net and the signal tracks outside the tile lose nothing. The stage analyses
+the drop again with the new straps. The clock tree builder then moves every
+clock buffer that lands in a listed tile just past the tile's edge, before
+legalization, and the stage checks that none is left inside. No clock buffer
+moves after the clock ECO of the last step. A hot spot found by sign-off
+after timing closure is cleared with straps and vias alone, in a stage on
+the routed database, and the drop is judged on the database after the last
+timing change.
