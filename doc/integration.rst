@@ -4,8 +4,9 @@ Integration notes
 The block is one flat hard macro, ``pattie_ndc``, drawn as an L of
 283.392 x 190.080 um less its north-east quarter. The notch corner is at
 (141.696, 95.040) um and belongs to the neighbouring block. These notes give
-what the cluster top needs from the views. The figures come from the third
-sign-off run (``runs/signoff_3.rst``).
+what the cluster top needs from the views. The figures come from the fourth
+sign-off run (``runs/signoff_4.rst``), from a clean checkout of commit
+9dc53b7.
 
 Views
 -----
@@ -114,9 +115,9 @@ use, and writes what each read found to ``views_check.log`` in the views
 folder. A read fails on an error, on a finding of its own, on a warning that
 names a view file (a Liberty, LEF or SPEF line that could not be read) and on
 a constraint that matches nothing, the same messages that fail a flow stage.
-The figures below are from the views of the final layout that the third
-sign-off run judged (DEF sha256 ``c75ead9361a622ae``), written and read with
-``make views views-check`` at commit 81c29ea.
+The figures below are from the views of the final layout that the fourth
+sign-off run judged, written and read by that run's ``make signoff`` (commit
+9dc53b7).
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +134,15 @@ sign-off run judged (DEF sha256 ``c75ead9361a622ae``), written and read with
    * - netlist
      - layout tool: read and linked with the cell and macro LEFs, ports
        compared with the abstract's pins
-     - 107,368 cells and 11 macros, no filler or tap, 572 ports equal to the
+     - 105,939 cells and 11 macros, no filler or tap, 572 ports equal to the
        abstract's pins in name and direction
    * - timing models
      - timer: each model under a wrapper top with both clocks on its ports,
        zero port delays, clock latency and ``report_checks``
-     - the latencies in the table above; setup slack 534.9 ps at SS and
-       710.4 ps at FF, hold slack 50.7 ps at SS and 23.9 ps at FF, all at the
-       ports
+     - clock latency 257.7 to 290.6 ps (``clk_core``) and 50.7 to 53.6 ps
+       (``clk_reg``) at SS, 157.7 to 184.6 ps and 31.7 to 33.7 ps at FF;
+       setup slack 520.1 ps at SS and 712.8 ps at FF, hold slack 50.1 ps at
+       SS and 23.5 ps at FF, all at the ports
    * - netlist, parasitics and mode constraints
      - timer: netlist linked, SPEF, each mode's SDC, ``check_setup -verbose``
        and ``report_checks`` at SS and FF
@@ -150,15 +152,15 @@ sign-off run judged (DEF sha256 ``c75ead9361a622ae``), written and read with
    * - activity
      - layout tool: netlist at SS with the functional SDC and the SPEF, the
        VCD with its scope, ``report_power``
-     - 454,900 pins get activity from the dump and none is left without;
-       56.2 mW at SS, 36.3 mW of it in the cells, where sign-off found
-       36.0 mW in the cells and 78.4 mW in all with the macros at the
-       specification's figures
+     - the window 22,913.486 to 25,403.006 ns, as sign-off's power check
+       read it; 451,872 pins get activity from the dump and none is left
+       without; 53.5 mW at SS with the macros' Liberty power alone, where
+       sign-off found 75.6 mW with the specification's macro figures added
    * - layout and drop data
      - KLayout, and the voltage files read by Python
-     - one top cell, ``pattie_ndc``, of 283.392 x 190.080 um and 199 cells,
-       none empty; 535,697 nodes a rail, worst drop 11.79 mV (1.87%) on VDD
-       and 8.74 mV (1.39%) on VSS
+     - one top cell, ``pattie_ndc``, of 283.392 x 190.080 um and 204 cells,
+       none empty; 543,536 nodes a rail, worst drop 13.29 mV (2.11%) on VDD
+       and 9.40 mV (1.49%) on VSS
 
 .. list-table::
    :header-rows: 1
@@ -169,18 +171,21 @@ sign-off run judged (DEF sha256 ``c75ead9361a622ae``), written and read with
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 0.7 ps
-     - 28.3 ps
-     - 196.4 ps
-     - 10.9 ps
+     - 18.7 ps
+     - 10.5 ps
+     - 197.6 ps
+     - 11.7 ps
    * - shift
-     - 4,580.5 ps
-     - 28.4 ps
-     - 4,732.7 ps
-     - 10.9 ps
+     - 4,485.9 ps
+     - 12.3 ps
+     - 4,682.1 ps
+     - 12.6 ps
 
 No TNS is negative. These slacks come from the flow's own extraction, which
-sign-off replaces with its own (its worst functional setup slack was 5.5 ps).
+sign-off replaces with its own (its worst functional setup slack was
+16.1 ps and its worst hold slack 13.1 ps). The constraints here have no
+driving cell on the ports, which is why hold at SS reads lower than in
+sign-off.
 
 ``make views-check-cases`` spoils a view with each sed script in
 ``tests/cases/views`` and needs the read-back to reject it. The abstract
@@ -217,35 +222,108 @@ Clocks
      - mean arrival at the registers, FF
    * - ``clk_core``
      - 943 ps
-     - 264 ps
-     - 158 ps
+     - 306 ps
+     - 186 ps
    * - ``clk_reg``
      - 5 ns
-     - 61 ps
-     - 37 ps
+     - 67 ps
+     - 40 ps
 
-The port registers of ``clk_core`` lie within 14.4 ps of the mean arrival.
+The port registers of ``clk_core`` lie within 7.6 ps of the mean arrival.
 The timing models carry these latencies, so the top's tree should balance the
 block's clock pins against its own registers with them. The two clocks are
 asynchronous to each other; the register port crosses with a handshake
 (interface, Register port).
 
+Port budgets
+------------
+
+The top must meet these outside delays at each port, counted from the mean
+clock arrival at the block's registers (the timing models carry it). The
+block's constraints take them as input and output delays, and sign-off times
+the block against them in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, at most
+     - side
+   * - ``hit_*``
+     - ``clk_core``
+     - 380 ps
+     - west
+   * - ``res_*``
+     - ``clk_core``
+     - 425 ps
+     - west
+   * - ``req_*``
+     - ``clk_core``
+     - 470 ps
+     - north
+   * - ``fill_*``
+     - ``clk_core``
+     - 510 ps
+     - north
+   * - ``reg_*``
+     - ``clk_reg``
+     - 2.0 ns
+     - south
+   * - ``scan_*``, shift mode
+     - both, 10 ns
+     - 30% of the period
+     - every side
+
+Every port is assumed driven by a BUFx2 and loaded with 10 fF. Every data
+and handshake bit is registered inside the port, so the block adds one wire
+and a buffer to the top's share.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each is
+synchronized in its own domain. The interface note (Resets) gives what each
+clears and when each port closes and opens again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 8 ``clk_core`` cycles low
+   * - ``rst_reg_n``
+     - ``clk_reg`` (and a copy in ``clk_core``)
+     - 4 ``clk_reg`` cycles low
+
+The fill source must be reset with the core, since requests in flight are
+dropped. The two may be asserted in any order or together.
+
 Power
 -----
 
-Power on the power-virus window is 78.4 mW at SS, 42.4 mW of it in the
-macros. The block's own static drop at that power is 11.8 mV (1.87%) on VDD
-and 8.7 mV (1.39%) on VSS, measured from its pads. The limit of 3% at 1.25
-times the virus power holds for the block and the top together, so the top's
-share of the drop from the bumps to the pads is what is left of it. Both
-figures rest on typical-only SRAM models and the specification's macro power,
-so they are estimates.
+Power on the power-virus window is 75.6 mW at SS: 42.3 mW in the macros,
+5.7 mW in the clock tree and 3.0 mW of leakage. The block's own static drop
+at that power is 13.3 mV (2.11%) on VDD and 9.4 mV (1.49%) on VSS, measured
+from its pads; the worst VDD point is the record buffer's supply pin in the
+north-west corner. The limit of 3% at 1.25 times the virus power holds for
+the block and the top together. At the virus power that is 2.4% (15.1 mV),
+of which the block takes at most 13.3 mV, so the top's drop from the bumps
+to the pads must stay under 1.8 mV on VDD and 5.7 mV on VSS at the virus
+power. Both figures rest on typical-only SRAM models and the specification's
+macro power, which sign-off adds to the macros' Liberty power, so they are
+estimates.
 
 Test
 ----
 
-Sixteen scan chains of 853 or 854 flip-flops run from ``scan_in[i]`` to
-``scan_out[i]`` with ``scan_en`` as shift enable, and each passes its pattern
-through uninverted. In shift mode both clocks run at 10 ns, and the 84
+Sixteen scan chains of 847 or 848 flip-flops run from ``scan_in[i]`` to
+``scan_out[i]`` with ``scan_en`` as shift enable. Chains 0 to 4 and 15 return
+their pattern as it went in, and chains 5 to 14 return it inverted, because
+ASAP7's scan flip-flop has only an inverted output and those chains hold an
+odd number of inversions. In shift mode both clocks run at 10 ns, and the 84
 ``clk_reg`` flip-flops follow the ``clk_core`` part of chain 15 behind a
 lockup latch. Functional mode holds ``scan_en`` low.

@@ -648,7 +648,8 @@ net and the signal tracks outside the tile lose nothing. The stage analyses
 the drop again with the new straps. The clock tree builder then moves every
 clock buffer that lands in a listed tile just past the tile's edge, before
 legalization, and the stage checks that none is left inside. No clock buffer
-moves after the clock ECO of the last step. A hot spot found by sign-off
-after timing closure is cleared with straps and vias alone, in a stage on
-the routed database, and the drop is judged on the database after the last
-timing change.
+moves after the clock ECO of the last step, and the drop is judged by
+sign-off on the database after the last timing change. A hot spot that
+sign-off found there would be cleared with straps and vias alone on the
+routed database. Sign-off found none on the closure layout (runs record
+signoff_4), so the flow has no such stage.

@@ -171,3 +171,57 @@ taps. Each run that decided something has its own record.
      - 0
      - 14,666
      - signoff_3
+   * - closure trials, bank block at the corner
+     - global route, repaired
+     - -3.7 ps
+     - -3.7 ps
+     - 13.0 ps
+     - 68 tracks
+     -
+     - 14,091
+     - route_4
+   * - closure trials, 4 um corner gap
+     - global route, repaired
+     - 5.7 ps
+     - 0
+     - 13.0 ps
+     - 18 tracks
+     -
+     - 14,220
+     - route_4
+   * - closure trials, routability-driven, density 0.55
+     - global route, repaired
+     - 10.9 ps
+     - 0
+     - 13.0 ps
+     - 0
+     -
+     - 14,133
+     - route_4
+   * - closure layout, finish
+     - routed, filled
+     - 15.2 ps
+     - 0
+     - 13.2 ps
+     - 0
+     - 0
+     - 14,212
+     - route_4
+   * - closure layout, ECO and Vt recovery
+     - routed, filled, GDS
+     - 15.1 ps
+     - 0
+     - 13.2 ps
+     - 0
+     - 0
+     - 14,212
+     - route_4
+   * - fourth sign-off, clean checkout (whole run)
+     - synthesis to GDS and sign-off, SIGNOFF PASS
+     - 16.1 ps (func SS)
+     - 0
+     - 13.1 ps (func FF); 13.1 ps (shift FF)
+     - 0
+     - 0
+     - 14,212
+     - signoff_4

@@ -5,17 +5,17 @@ pattie_ndc,bench_macs,32
 pattie_ndc,bench_miss_interval_cycles,32
 pattie_ndc,bench_virus_end_ns,21292.5
 pattie_ndc,bench_virus_start_ns,18802.9
-pattie_ndc,cell_area_um2,14665.8
+pattie_ndc,cell_area_um2,14212.2
 pattie_ndc,core_area_um2,51840.4
 pattie_ndc,decode_mac_cycles,384
 pattie_ndc,die_area_um2,53867.2
 pattie_ndc,excepted_endpoints,168
 pattie_ndc,exceptions,8
-pattie_ndc,hold_slack_ns,0.010215
+pattie_ndc,hold_slack_ns,0.013067
 pattie_ndc,max_delays_ns,0.943
 pattie_ndc,period_ns,0.943
-pattie_ndc,power_mw,78.3603
-pattie_ndc,setup_slack_ns,0.005519
-pattie_ndc,synth_cells,89674
-pattie_ndc,timed_endpoints,57002
-pattie_ndc,wire_length_um,826743
+pattie_ndc,power_mw,75.6273
+pattie_ndc,setup_slack_ns,0.016128
+pattie_ndc,synth_cells,87862
+pattie_ndc,timed_endpoints,56650
+pattie_ndc,wire_length_um,829400
