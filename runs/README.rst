@@ -225,3 +225,21 @@ taps. Each run that decided something has its own record.
      - 0
      - 14,212
      - signoff_4
+   * - release run on the signoff_4 build
+     - sign-off with ``--release``, SIGNOFF PASS
+     - 16.1 ps (func SS)
+     - 0
+     - 13.1 ps (func FF); 13.1 ps (shift FF)
+     - 0
+     - 0
+     - 14,212
+     - release_1_0
+   * - DRC review draws 2 to 5 on the signoff_4 build
+     - sign-off ``drc`` only, other seeds
+     -
+     -
+     -
+     -
+     - 28 to 40 M4.S.2 a draw, inside the SRAM abstracts
+     - 14,212
+     - release_1_0
