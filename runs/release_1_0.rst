@@ -5,10 +5,11 @@ Release 1.0 is the commit that adds this record, tagged ``release-1.0``. Its
 figures come from the layout that ``make signoff RECORD=--record`` built
 from a clean checkout of commit 9dc53b7 (run signoff_4). The release run
 was made on a checkout of commit 5a621fe, with ``build/`` linked to that
-same build. Between 9dc53b7 and 5a621fe only run records and the tools'
-README changed: the SHA-256 of each of the 29 input files that the sign-off
-report lists (RTL, bench, models, constraints, design file, netlist, DEF and
-GDS) is the same in both runs.
+same build. Between 9dc53b7 and 5a621fe only documents, run records, the
+recorded figures (``runs/signoff.csv``) and the pictures changed: the
+SHA-256 of each of the 28 input files that the sign-off report lists (RTL,
+bench, models, constraints, design file, netlist, DEF and GDS) is the same
+in both runs.
 
 Runs
 ----
