@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit that adds this record, tagged ``release-1.0``. Its
+Release 1.0 is the commit tagged ``release-1.0``, which carries this record. Its
 figures come from the layout that ``make signoff RECORD=--record`` built
 from a clean checkout of commit 9dc53b7 (run signoff_4). The release run
 was made on a checkout of commit 5a621fe, with ``build/`` linked to that
