@@ -2216,6 +2216,51 @@ module pattie_ndc_tb;
       expect_read(ERROR, 32'h0, "ERROR after the pin handover cases");
     endtask
 
+    // QUADS AT COMPLETION
+
+    // Material 0 hit on texel (1,1) of fine tile (tile_u, tile_v), with nonzero fractions, so
+    // its four fine taps take one texel from each quad
+    function logic [63:0] quad_hit(int tile_u, int tile_v);
+      next_tag = next_tag + 14'd1;
+      return make_hit(next_tag, 2'd0, coordinate(4 * tile_u + 1, 1 + random_below(RNG_MAIN, 3)),
+                      coordinate(4 * tile_v + 1, 1 + random_below(RNG_MAIN, 3)), 11'(coordinate(5, 0)),
+                      11'(coordinate(5, 0)));
+    endfunction
+
+    // A tile is read only after all four of its beats are written. An all-hit hit reads the
+    // fine grid while the beats of a fresh tile arrive, which holds one of them in the fill
+    // buffer, and a second hit on the fresh tile is looked up around the cycle in which the
+    // tile completes.
+    task completion_quad_cases();
+      logic [47:0] tile;
+      longint start;
+      int tile_u;
+      int tile_v;
+      $display("quads at completion, from core cycle %0d", cycle);
+      send(new_hit(0, 5, 5, 5, 5));
+      wait_drained(2000);
+      for (int held = 0; held < 10; held++)
+        for (int delta = -3; delta <= 4; delta++) begin
+          tile_u = 100 + 8 * held + delta + 3;
+          tile_v = 420 + held;
+          tile = fine_tile(0, tile_u, tile_v);
+          start = cycle;
+          send(quad_hit(tile_u, tile_v));
+          while (requests_for(tile) == 0 && cycle - start < 500)
+            wait_core(1);
+          if (requests_for(tile) == 0)
+            fail($sformatf("quads at completion, held %0d, delta %0d: no request for tile %h", held, delta, tile));
+          start = cycle;
+          while (cycle < start + longint'(fill_latency) + longint'(held) - 6)
+            wait_core(1);
+          send(new_hit(0, 5, 5, 5, 5));
+          while (cycle < start + longint'(fill_latency) + 1 + longint'(delta))
+            wait_core(1);
+          send(quad_hit(tile_u, tile_v));
+          wait_drained(2000);
+        end
+    endtask
+
     task run_hazards();
       logic [47:0] tile;
       int first;
@@ -2338,6 +2383,9 @@ module pattie_ndc_tb;
       traffic_cached = 0;
       traffic_depth = 1000;
       wait_drained(5000);
+
+      // A hit looked up as its tile completes, with one beat held back by a read
+      completion_quad_cases();
 
       // Two and three hits need one tile
       for (int n = 2; n <= 3; n++) begin
