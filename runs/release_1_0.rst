@@ -210,6 +210,51 @@ listed in the README and in the integration notes; the top must replace the
 macro cells with the macros' drawn views or waive their abstracts' shapes.
 Nothing in the flow was changed for it.
 
+The ``mutants`` check also ran once more on another draw (``--only mutants
+--seed 2``, 17 minutes). It passed its bars, 90% of all mutants (27 of 30)
+and 85% of control mutants (17 of 20, two more proved equivalent by the
+command), and left six survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - change
+   * - 13
+     - all
+     - the record store's read enable stuck at 1 (``rtl/record_buf.sv``)
+   * - 14
+     - all
+     - the record store macro's write enable pin stuck at 1, behind an
+       unchanged write clock gate (``rtl/sram_2p.sv``)
+   * - 26
+     - all
+     - ``!lk_pending[tap]`` stuck at 1 in the miss unit's tap class
+   * - 100
+     - control
+     - the older-beat term of ``grid_found`` stuck at 1 in the latent cache
+   * - 105
+     - control
+     - ``mark_waiting`` stuck at 1 in the miss unit's ``slot_wait``
+   * - 110
+     - control
+     - the ``row_valid & row_grid`` condition of ``feat_slot`` inverted in
+       the interpolator
+
+After the release, each survivor got a better test (``tb/README.rst``,
+Second draw). Mutant 100 is now caught by a new case in the bench's
+``hazards`` run, 13, 14 and 110 are proved equivalent within the limits
+given there, and 26 and 105 are equivalent by argument only (the proof for
+26 is undecided, none was attempted for 105). The same draw on the changed
+bench then passed with 90% of all and 90% of control mutants (18 of 20),
+five survivors left. The changed bench passed ``design``, ``bench`` and
+``coverage`` of the sign-off command. It is an input of the hot-spot stage,
+which ran again on it and wrote byte-identical outputs (DEF, database, spot
+list), so the flow at a later commit still rebuilds the released layout.
+These changes came after the release tag; the release run used the bench
+of 5a621fe.
+
 What rests on estimates
 -----------------------
 
