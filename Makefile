@@ -95,7 +95,7 @@ LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/tools.mk tools/layout_hoo
 # The virus drop of the placed design gives the hot-spot list (plan, Power). Straps and vias of each spot's own
 # net go over it, the drop is analysed again with them, and the tree keeps its buffers out of the listed tiles.
 HOTSPOT_LIST := $(BUILD)/hotspots/hot_spots.csv
-HOTSPOT_INPUTS = $(BUILD)/place/placed.v flow/virus_drop.tcl flow/hotspots.tcl scripts/hot_spots.py scripts/hotspots.mk \
+HOTSPOT_INPUTS = $(BUILD)/place/placed.v flow/virus_drop.tcl flow/hotspots.tcl scripts/hot_spots.py scripts/ir_map.py scripts/hotspots.mk \
   scripts/power_tracks.tcl scripts/cell_models.tcl $(BENCH_FILES) $(wildcard tb/macros/*.sv)
 hotspot_make = $(MAKE) --no-print-directory -f Makefile
 

@@ -5,36 +5,13 @@ import re
 import sys
 from pathlib import Path
 
-from ir_map import REGIONS, SUPPLY, color, drops, write_png
+from ir_map import REGIONS, SUPPLY, color, draw_text, drops, write_png
 
 NETS = ("VDD", "VSS")
 MACRO_REGION = "macro pins"
 REGION_NAMES = [name for name, _ in REGIONS] + [MACRO_REGION]
 MACRO_PATTERN = re.compile(r"\.u_macro(_\d+)?$")
 PAD_SIZE = 16.0
-
-# DIGITS
-# A 3 x 5 pixel font for the figures on the scale bar.
-GLYPHS = {
-    "0": ("111", "101", "101", "101", "111"),
-    "1": ("010", "110", "010", "010", "111"),
-    "2": ("111", "001", "111", "100", "111"),
-    "3": ("111", "001", "111", "001", "111"),
-    "4": ("101", "101", "111", "001", "001"),
-    "5": ("111", "100", "111", "001", "111"),
-    "6": ("111", "100", "111", "101", "111"),
-    "7": ("111", "001", "010", "010", "010"),
-    "8": ("111", "101", "111", "101", "111"),
-    "9": ("111", "101", "111", "001", "111"),
-    ".": ("000", "000", "000", "000", "010"),
-    "m": ("000", "000", "110", "111", "101"),
-    "V": ("101", "101", "101", "101", "010"),
-    "D": ("110", "101", "101", "101", "110"),
-    "S": ("111", "100", "111", "001", "111"),
-    "u": ("000", "000", "101", "101", "111"),
-    " ": ("000", "000", "000", "000", "000"),
-}
-
 
 def region_of(instance):
     if MACRO_PATTERN.search(instance):
@@ -91,21 +68,6 @@ def tiles(rows, size):
 
 
 # MAP
-def draw_text(pixels, text, left, top, scale, rgb):
-    for index, char in enumerate(text):
-        glyph = GLYPHS.get(char, GLYPHS[" "])
-        for row, bits in enumerate(glyph):
-            for column, bit in enumerate(bits):
-                if bit != "1":
-                    continue
-                for dy in range(scale):
-                    for dx in range(scale):
-                        y = top + row * scale + dy
-                        x = left + (index * 4 + column) * scale + dx
-                        if 0 <= y < len(pixels) and 0 <= x < len(pixels[0]):
-                            pixels[y][x] = rgb
-
-
 def draw_map(path, net, grid, size, limit_mv, pads, threshold_mv, extent):
     zoom = 4
     columns = int(extent[0] / size) + 1

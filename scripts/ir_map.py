@@ -10,6 +10,32 @@ REGIONS = [("bank block", "u_latent_cache."), ("array", "u_mac_array."), ("rest"
 BIN_UM = 2.0
 SCALE = 3
 
+# FONT
+# A 3 x 5 pixel font for the labels and the figures on the scale bars.
+GLYPHS = {
+    "0": ("111", "101", "101", "101", "111"),
+    "1": ("010", "110", "010", "010", "111"),
+    "2": ("111", "001", "111", "100", "111"),
+    "3": ("111", "001", "111", "001", "111"),
+    "4": ("101", "101", "111", "001", "001"),
+    "5": ("111", "100", "111", "001", "111"),
+    "6": ("111", "100", "111", "101", "111"),
+    "7": ("111", "001", "010", "010", "010"),
+    "8": ("111", "101", "111", "101", "111"),
+    "9": ("111", "101", "111", "001", "111"),
+    ".": ("000", "000", "000", "000", "010"),
+    "m": ("000", "000", "110", "111", "101"),
+    "V": ("101", "101", "101", "101", "010"),
+    "D": ("110", "101", "101", "101", "110"),
+    "S": ("111", "100", "111", "001", "111"),
+    "u": ("000", "000", "101", "101", "111"),
+    "a": ("000", "110", "011", "101", "111"),
+    "i": ("010", "000", "010", "010", "010"),
+    "l": ("010", "010", "010", "010", "011"),
+    "t": ("010", "111", "010", "010", "011"),
+    " ": ("000", "000", "000", "000", "000"),
+}
+
 
 def drops(path, net):
     with open(path) as stream:
@@ -28,6 +54,21 @@ def color(fraction):
             t = (fraction - low) / (high - low)
             return tuple(round(a + t * (b - a)) for a, b in zip(low_rgb, high_rgb))
     return stops[-1][1]
+
+
+def draw_text(pixels, text, left, top, scale, rgb):
+    for index, char in enumerate(text):
+        glyph = GLYPHS.get(char, GLYPHS[" "])
+        for row, bits in enumerate(glyph):
+            for column, bit in enumerate(bits):
+                if bit != "1":
+                    continue
+                for dy in range(scale):
+                    for dx in range(scale):
+                        y = top + row * scale + dy
+                        x = left + (index * 4 + column) * scale + dx
+                        if 0 <= y < len(pixels) and 0 <= x < len(pixels[0]):
+                            pixels[y][x] = rgb
 
 
 def write_png(path, pixels, width, height):
@@ -63,21 +104,26 @@ def main():
     print(f"limit at the virus power: {LIMIT_MV:.1f} mV on each rail")
 
     # MAP
-    # The two rails side by side, VDD on the left, each bin coloured by its worst drop against the limit, bumps in white.
+    # The two rails side by side, VDD on the left, each bin coloured by its worst drop against the limit, bumps in
+    # white. The colour scale and a length bar stand on the right.
     columns = int(extent[0] / BIN_UM) + 2
     rows = int(extent[1] / BIN_UM) + 2
     gap = 4
-    width = (2 * columns + gap) * SCALE
-    height = rows * SCALE
+    title = 30
+    legend = 150
+    maps_width = (2 * columns + gap) * SCALE
+    width = maps_width + legend
+    height = max(rows * SCALE, 300) + title
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
     pads = list(csv.DictReader(open(bumps)))
     for index, net in enumerate(nets):
         left = index * (columns + gap)
+        draw_text(pixels, net, left * SCALE + 4, 6, 3, (0, 0, 0))
         for (column, row), drop in grids[net].items():
             rgb = color(drop / LIMIT_MV)
             for dy in range(SCALE):
                 for dx in range(SCALE):
-                    pixels[height - 1 - (row * SCALE + dy)][(left + column) * SCALE + dx] = rgb
+                    pixels[title + rows * SCALE - 1 - (row * SCALE + dy)][(left + column) * SCALE + dx] = rgb
         for pad in pads:
             if pad["net"] != net:
                 continue
@@ -89,7 +135,31 @@ def main():
             outline += [(column, row) for row in range(y0, y1 + 1) for column in (x0, x1)]
             for column, row in outline:
                 if 0 <= row < rows:
-                    pixels[height - 1 - row * SCALE][(left + column) * SCALE] = (255, 255, 255)
+                    pixels[title + rows * SCALE - 1 - row * SCALE][(left + column) * SCALE] = (255, 255, 255)
+
+    # Colour scale from 0 mV to the limit, which is marked across the bar
+    left = maps_width + 20
+    bar_top, bar_height = title + 10, 200
+    for offset in range(bar_height):
+        rgb = color(1.0 - offset / bar_height)
+        for x in range(left, left + 24):
+            pixels[bar_top + offset][x] = rgb
+    for fraction in (0.0, 0.25, 0.5, 0.75):
+        y = bar_top + round((1.0 - fraction) * (bar_height - 1))
+        for x in range(left + 24, left + 30):
+            pixels[y][x] = (0, 0, 0)
+        draw_text(pixels, f"{fraction * LIMIT_MV:.1f}", left + 34, max(0, y - 5), 2, (0, 0, 0))
+    for x in range(left - 4, left + 30):
+        pixels[bar_top][x] = (0, 0, 0)
+    draw_text(pixels, f"{LIMIT_MV:.1f} limit", left + 34, bar_top - 5, 2, (0, 0, 0))
+    draw_text(pixels, "mV", left + 34, bar_top + bar_height + 12, 2, (0, 0, 0))
+
+    # Length bar of 50 um
+    length_top = bar_top + bar_height + 30
+    for x in range(left, left + round(50 / BIN_UM * SCALE)):
+        for y in range(length_top, length_top + 3):
+            pixels[y][x] = (0, 0, 0)
+    draw_text(pixels, "50 um", left, length_top + 6, 2, (0, 0, 0))
     write_png(output, pixels, width, height)
     print(f"ir_map: {output}, {width} x {height} pixels")
     failed = [key for key, value in worst.items() if value > LIMIT_MV]
