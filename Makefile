@@ -34,7 +34,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow model \
-  hotspots cts groute route finish final gds picture views lef liberty netlist spef sdc signoff
+  hotspots cts groute route finish final gds merge-gds-cases picture views lef liberty netlist spef sdc signoff
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -80,7 +80,7 @@ early: place
 	@test -f $(SIGNOFF_CONFIG) || { echo "early: FAIL, $(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(BUILD)/early -j $(THREADS)
 
-ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early
+ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early merge-gds-cases
 
 # Landing checks: the sign-off checks of the sources and testbench with coverage and mutants, then the flow
 # through global placement.
@@ -134,11 +134,32 @@ final: finish
 # The GDS merge and the picture run in KLayout and OpenROAD.
 gds: final
 	$(call stage,gds,$(BUILD)/final/$(TOP).def flow/merge_gds.py,\
-	  $(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds $(LAYOUT_LEFS),Traceback|cells without a layout)
+	  $(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds --lef $(LAYOUT_LEFS) \
+	  --cells $(CELL_GDS),Traceback|^merge:)
+
+# The merge on a small placement. The full cell list must pass, and a missing cell layout or a drawn macro must be
+# rejected with its own message.
+MERGE_CASES = $(BUILD)/merge_gds_cases
+merge_case = $(PYTHON_EXE) flow/merge_gds.py tests/cases/merge_gds/small.def $(MERGE_CASES)/$(1).gds --lef $(LAYOUT_LEFS) \
+  --cells $(2) > $(MERGE_CASES)/$(1).log 2>&1
+
+merge-gds-cases:
+	@mkdir -p $(MERGE_CASES)
+	@$(call merge_case,full,$(CELL_GDS)) || { cat $(MERGE_CASES)/full.log; echo "merge-gds-cases: FAIL, full cell list rejected"; exit 1; }
+	@$(PYTHON_EXE) tests/cases/merge_gds/drawn_macro.py $(MERGE_CASES)/drawn_macro_cells.gds
+	@for case in "missing_cells:$(firstword $(CELL_GDS)):cells without a layout: INVx1_ASAP7_75t_SL" \
+	  "drawn_macro:$(CELL_GDS) $(MERGE_CASES)/drawn_macro_cells.gds:macro cells that are not empty: fakeram_256x64"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; cells=$${rest%%:*}; message=$${rest#*:}; \
+	  if $(call merge_case,$$name,$$cells); then echo "merge-gds-cases: FAIL, $$name was accepted"; exit 1; fi; \
+	  if grep -qF "merge: $$message" $(MERGE_CASES)/$$name.log; then echo "merge-gds-cases: $$name rejected: $$message"; \
+	  else cat $(MERGE_CASES)/$$name.log; echo "merge-gds-cases: FAIL, $$name not rejected for its own reason"; exit 1; fi; \
+	done
+	@echo "merge-gds-cases: PASS"
 
 picture: final
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(BUILD) openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
+CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
@@ -213,7 +234,8 @@ views-check:
 	$(call read_view,shift_SS,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=netlist MODE=shift CORNER=SS $(TIMER) scripts/views_read_timing.tcl)
 	$(call read_view,shift_FF,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=netlist MODE=shift CORNER=FF $(TIMER) scripts/views_read_timing.tcl)
 	$(call read_view,activity,VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK) KIND=activity CORNER=SS ACTIVITY_HOOKS=tools/activity_hooks.tcl $(PNR) scripts/views_read_timing.tcl)
-	$(call read_view,data,taskset -c $(CPUS) $(PYTHON_EXE) scripts/views_read_data.py $(VIEWS) 283.392 190.080)
+	$(call read_view,data,taskset -c $(CPUS) $(PYTHON_EXE) scripts/views_read_data.py $(VIEWS) 283.392 190.080 \
+	  --cells $(CELL_GDS) --macros fakeram_256x64 fakeram7_64x256 fakeregfile_128x64)
 	@echo "views-check: PASS, see $(VIEWS)/views_check.log"
 
 # Each case spoils one view with a sed script, and the read-back must reject the item that the case is named after.

@@ -1,3 +1,4 @@
+import argparse
 import csv
 import gzip
 import sys
@@ -14,9 +15,26 @@ def fail(message):
     sys.exit(1)
 
 
+def shapes_of(layout, cell):
+    shapes = set()
+    for index in layout.layer_indexes():
+        layer = layout.get_info(index).to_s()
+        for shape in cell.shapes(index).each():
+            shapes.add((layer, str(shape)))
+    return shapes
+
+
 def main():
-    views = Path(sys.argv[1])
-    width, height = float(sys.argv[2]), float(sys.argv[3])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("views")
+    parser.add_argument("width", type=float)
+    parser.add_argument("height", type=float)
+    parser.add_argument("--cells", nargs="+", required=True)
+    parser.add_argument("--macros", nargs="+", required=True)
+    arguments = parser.parse_args()
+    views = Path(arguments.views)
+    width, height = arguments.width, arguments.height
+    cell_files, macros = arguments.cells, arguments.macros
 
     # LAYOUT
     layout = db.Layout()
@@ -28,11 +46,40 @@ def main():
     box = top.dbbox()
     if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.right - width) > 1e-3 or abs(box.top - height) > 1e-3:
         fail(f"the GDS spans {box}, the outline 0 0 {width} {height}")
-    empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
+
+    # CELLS
+    # The standard cells must hold their library layout exactly, and the block macros must be empty cells, into
+    # which the top places the macros' own layouts.
+    library = db.Layout()
+    for name in cell_files:
+        library.read(name)
+    missing = [name for name in macros if layout.cell(name) is None]
+    if missing:
+        fail(f"the GDS places no {' '.join(missing)}")
+    drawn = [name for name in macros if not layout.cell(name).is_empty()]
+    if drawn:
+        fail(f"macro cells that are not empty: {' '.join(drawn)}")
+    changed = []
+    empty = []
+    standard = 0
+    for cell in layout.each_cell():
+        if cell.cell_index() == top.cell_index() or cell.name in macros:
+            continue
+        reference = library.cell(cell.name)
+        if reference is None:
+            if cell.is_empty():
+                empty.append(cell.name)
+            continue
+        standard += 1
+        if shapes_of(layout, cell) != shapes_of(library, reference):
+            changed.append(cell.name)
     if empty:
-        fail(f"{len(empty)} cells of the GDS are empty, {empty[0]} first")
+        fail(f"{len(empty)} cells of the GDS are empty and are not macros, {empty[0]} first")
+    if changed:
+        fail(f"{len(changed)} cells differ from their library layout, {changed[0]} first")
     print(f"READ gds top {TOP}, {box.width():.3f} x {box.height():.3f} um, {top.child_instances()} instances "
-          f"of {layout.cells() - 1} cells, none empty")
+          f"of {layout.cells() - 1} cells, {standard} standard cells equal to their library layout, "
+          f"macros empty: {' '.join(macros)}")
 
     # DROP DATA
     for net in ("VDD", "VSS"):
