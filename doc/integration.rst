@@ -67,16 +67,14 @@ and the top's timing, simulation and equivalence need none of them. The GDS
 keeps them, so a top LVS run against this netlist must take them as
 physical-only cells.
 
-The eleven SRAM cells in the GDS hold only what the kit's LEF abstracts
-give them: pin shapes and labels, with no drawn view. In two of the kit's
-abstracts a signal pin at the macro's edge ends 24 nm from a supply stripe
-at the same height on M4, where the rule (M4.S.2) wants 40 nm: 35 pins in
-``fakeram_256x64`` and 52 in ``fakeregfile_128x64``, so 384 places in the
-block's GDS, all inside the macro cells. Sign-off's DRC check samples
-windows of the die; its own draw passed, and review draws 2 to 5 failed on
-these places alone (``runs/release_1_0.rst``). The top must replace the
-macro cells with the macros' drawn views, or waive the abstracts' shapes, in
-its own DRC.
+The three SRAM macros (eleven instances) are empty cells in the GDS, which
+carry only their names and placements. The top places each macro's own
+layout in them when it merges the block. Every standard cell holds exactly
+its library layout, with no LEF pins, labels or outlines added
+(``runs/stream_1.rst``). Sign-off's DRC and LVS take the macros as black
+boxes drawn from their LEF pins and check the block's metal against those
+pins. The macros' own layouts are therefore checked only in the top's DRC
+and LVS.
 
 Each timing model is written in a session that loads only its own corner,
 from the functional constraints without the driving cell. The clock latency

@@ -243,3 +243,12 @@ taps. Each run that decided something has its own record.
      - 28 to 40 M4.S.2 a draw, inside the SRAM abstracts
      - 14,212
      - release_1_0
+   * - GDS with empty macro cells, signoff_4 layout
+     - sign-off ``drc`` (default draw and seeds 2 to 5) and ``lvs``
+     -
+     -
+     -
+     -
+     - 0 judged markers in all five draws
+     - 14,212
+     - stream_1

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``release-1.0``, which carries this record. Its
+Release 1.0 is commit 8057941 of the main branch, which carries this record. Its
 figures come from the layout that ``make signoff RECORD=--record`` built
 from a clean checkout of commit 9dc53b7 (run signoff_4). The release run
 was made on a checkout of commit 5a621fe, with ``build/`` linked to that
@@ -252,7 +252,7 @@ five survivors left. The changed bench passed ``design``, ``bench`` and
 ``coverage`` of the sign-off command. It is an input of the hot-spot stage,
 which ran again on it and wrote byte-identical outputs (DEF, database, spot
 list), so the flow at a later commit still rebuilds the released layout.
-These changes came after the release tag; the release run used the bench
+These changes came after the release commit; the release run used the bench
 of 5a621fe.
 
 What rests on estimates
