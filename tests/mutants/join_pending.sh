@@ -29,7 +29,7 @@ fi
 run_task() {
   local task=$1 expected=$2
   local status
-  (cd "$out/src" && timeout 1800 sby -f -d "$out/$task" join_pending.sby "$task" > "$out/$task.log" 2>&1)
+  (cd "$out/src" && timeout 1200 sby -f -d "$out/$task" join_pending.sby "$task" > "$out/$task.log" 2>&1)
   status=$(cut -d' ' -f1 "$out/$task/status" 2>/dev/null)
   if [ "$status" = "$expected" ]; then
     echo "PASS $task: $status as expected"

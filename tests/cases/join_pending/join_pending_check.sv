@@ -16,7 +16,8 @@ module join_pending_check (
   input logic [7:0]    fill_complete_set,
   input logic [3:0]    fill_complete_way,
   input logic [9:0]    fill_complete_entry,
-  input logic          blend_credit
+  input logic          blend_credit,
+  input logic [3:0]    focus_set
 );
 
   logic          hit_ready;
@@ -92,5 +93,84 @@ module join_pending_check (
   // UNITS
   coord_tag u_coord_tag (.*);
   miss_unit u_miss_unit (.*);
+
+  // FOCUS SET
+  // Every rule below holds one set at a time, so the proof keeps a free
+  // constant set and checks only lines and taps of that set in each grid.
+  // This covers every set and keeps the induction small.
+  logic [3:0] focus_hold;
+
+  always_ff @(posedge clk) begin
+    focus_hold <= focus_set;
+  end
+
+  always_comb begin
+    if (!first_step) begin
+      assume (focus_set == focus_hold);
+    end
+  end
+
+  logic [15:0] tags [2][4];
+  logic [3:0]  line_held [2];
+  logic [3:0]  line_both [2];
+  logic [15:0] tap_tag [8];
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      tags[0][way] = u_coord_tag.u_fine_tags.tags[{focus_set, 2'(way)}];
+      tags[1][way] = {4'd0, u_coord_tag.u_coarse_tags.tags[{focus_set, 2'(way)}]};
+      for (int grid = 0; grid < 2; grid++) begin
+        line_held[grid][way] = line_valid[{1'(grid), focus_set, 2'(way)}] || line_pending[{1'(grid), focus_set, 2'(way)}];
+        line_both[grid][way] = line_valid[{1'(grid), focus_set, 2'(way)}] && line_pending[{1'(grid), focus_set, 2'(way)}];
+      end
+    end
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_tag[tap] = lk_fine_tag[16*tap +: 16];
+      tap_tag[tap+4] = {4'd0, lk_coarse_tag[12*tap +: 12]};
+    end
+  end
+
+  // TAG ARRAY RULES
+  // No line is valid and pending at once, and no tile sits in two ways.
+  always_comb begin
+    if (!reset) begin
+      for (int grid = 0; grid < 2; grid++) begin
+        assert (line_both[grid] == 4'd0);
+        for (int first = 0; first < 4; first++) begin
+          for (int second = first + 1; second < 4; second++) begin
+            assert (!(line_held[grid][first] && line_held[grid][second] && tags[grid][first] == tags[grid][second]));
+          end
+        end
+      end
+    end
+  end
+
+  // ALLOCATED TILES
+  // An allocate takes a tile that no way of its set holds, not even the
+  // victim way.
+  always_comb begin
+    if (!reset) begin
+      for (int tap = 0; tap < 8; tap++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (alloc_en[tap] && lk_set[4*tap +: 4] == focus_set) begin
+            assert (!(line_held[tap/4][way] && tags[tap/4][way] == tap_tag[tap]));
+          end
+        end
+      end
+    end
+  end
+
+  // JOIN CORRECTION
+  // A tap that the lookup found pending never matches a tile that the
+  // previous allocate took, so the term !lk_pending never decides the join.
+  always_comb begin
+    if (!first_step && !reset) begin
+      for (int tap = 0; tap < 8; tap++) begin
+        if (lk_set[4*tap +: 4] == focus_set) begin
+          assert (!(!lk_hit[tap] && lk_pending[tap] && u_miss_unit.prev_match[tap] && u_miss_unit.prev_match_tag[tap]));
+        end
+      end
+    end
+  end
 
 endmodule

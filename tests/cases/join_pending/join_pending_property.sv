@@ -15,17 +15,6 @@ module join_pending_property (
     end
   end
 
-  // A tap that the lookup found pending never matches a tile that the
-  // previous allocate took, because that would put one tile in two ways of a
-  // set. The term !lk_pending therefore never decides the join correction.
-  always_comb begin
-    if (reset_seen && !reset) begin
-      for (int tap = 0; tap < 8; tap++) begin
-        assert (!(!lk_hit[tap] && lk_pending[tap] && prev_match[tap] && prev_match_tag[tap]));
-      end
-    end
-  end
-
   // REACHED
   always_comb begin
     if (reset_seen && !reset) begin
