@@ -4,9 +4,10 @@ Integration notes
 The block is one flat hard macro, ``pattie_ndc``, drawn as an L of
 283.392 x 190.080 um less its north-east quarter. The notch corner is at
 (141.696, 95.040) um and belongs to the neighbouring block. These notes give
-what the cluster top needs from the views. The figures come from the fourth
-sign-off run (``runs/signoff_4.rst``), from a clean checkout of commit
-9dc53b7.
+what the cluster top needs from the views. The figures come from the fifth
+sign-off run (signoff_5, ``runs/release_1_0_1.rst``), from a clean checkout
+of commit e2e3e96. The layout is that of the fourth run
+(``runs/signoff_4.rst``), and every view but the GDS reads the same.
 
 Views
 -----
@@ -25,7 +26,8 @@ in ``build/signoff/pattie_ndc`` was made on another layout.
    * - layout
      - ``pattie_ndc.gds``
      - merges it under the block's instance for DRC, LVS and the tape-out
-       stream; it holds every cell, filler and tap
+       stream, with the SRAM macros' own layouts in their empty cells; it
+       holds every standard cell, filler and tap
    * - abstract
      - ``pattie_ndc.lef``
      - places the block in the L-shaped gap and routes to its pins
@@ -124,9 +126,9 @@ use, and writes what each read found to ``views_check.log`` in the views
 folder. A read fails on an error, on a finding of its own, on a warning that
 names a view file (a Liberty, LEF or SPEF line that could not be read) and on
 a constraint that matches nothing, the same messages that fail a flow stage.
-The figures below are from the views of the final layout that the fourth
+The figures below are from the views of the final layout that the fifth
 sign-off run judged, written and read by that run's ``make signoff`` (commit
-9dc53b7).
+e2e3e96).
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +170,8 @@ sign-off run judged, written and read by that run's ``make signoff`` (commit
    * - layout and drop data
      - KLayout, and the voltage files read by Python
      - one top cell, ``pattie_ndc``, of 283.392 x 190.080 um and 204 cells,
-       none empty; 543,536 nodes a rail, worst drop 13.29 mV (2.11%) on VDD
+       180 standard cells equal to their library layout and the three SRAM
+       macro cells empty; 543,536 nodes a rail, worst drop 13.29 mV (2.11%) on VDD
        and 9.40 mV (1.49%) on VSS
 
 .. list-table::
@@ -200,6 +203,11 @@ sign-off.
 ``tests/cases/views`` and needs the read-back to reject it. The abstract
 without its ``hit_valid`` pin was rejected with ``READ FAIL port hit_valid of
 the netlist has no pin in the abstract``.
+
+The GDS read-back was seen to fail on release 1.0's GDS, whose macro cells
+held the LEF abstracts (``READ FAIL macro cells that are not empty``), and on
+a copy of it with those cells cleared (``READ FAIL 180 cells differ from
+their library layout``).
 
 The read-back does not compare the GDS with the abstract, nor a timing model
 with flat timing of the netlist, and no top has yet been built from these

@@ -252,3 +252,12 @@ taps. Each run that decided something has its own record.
      - 0 judged markers in all five draws
      - 14,212
      - stream_1
+   * - signoff_5, clean checkout of e2e3e96 beside the locked limits
+     - synthesis to GDS and sign-off, SIGNOFF PASS (lock compared)
+     - 16.1 ps (func SS)
+     - 0
+     - 13.1 ps (func FF); 13.1 ps (shift FF)
+     - 0
+     - 0
+     - 14,212
+     - release_1_0_1
