@@ -261,3 +261,12 @@ taps. Each run that decided something has its own record.
      - 0
      - 14,212
      - release_1_0_1
+   * - release run on the signoff_5 build
+     - sign-off with ``--release``, SIGNOFF PASS
+     - 16.1 ps (func SS)
+     - 0
+     - 13.1 ps (func FF); 13.1 ps (shift FF)
+     - 0
+     - 0
+     - 14,212
+     - release_1_0_1
