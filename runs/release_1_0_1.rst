@@ -1,7 +1,8 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 streams the GDS with empty SRAM macro cells and standard cells
+Release 1.0.1 is commit f7c0feb of the main branch, which adds this record.
+It streams the GDS with empty SRAM macro cells and standard cells
 that hold exactly their library layout (``runs/stream_1.rst``). Its figures
 come from ``make signoff RECORD=--record`` in a fresh clone of commit
 e2e3e96, cloned beside the locked limits so that ``lock`` compared them,
