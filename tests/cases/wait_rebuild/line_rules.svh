@@ -93,6 +93,41 @@ always_comb begin
   end
 end
 
+// CURRENT CLASS OF A TAP OF THE FOCUS SET
+// As above, read from the focus set's own lines, which is the same where the
+// tap's set is the focus set.
+logic [7:0]  focus_now_hit;
+logic [7:0]  focus_now_pending;
+logic [1:0]  focus_now_way [8];
+logic [6:0]  focus_tap_line;
+logic        focus_tap_done;
+logic [7:0]  focus_class_right;
+
+always_comb begin
+  for (int tap = 0; tap < 8; tap++) begin
+    focus_now_hit[tap] = 1'b0;
+    focus_now_pending[tap] = 1'b0;
+    focus_now_way[tap] = 2'd0;
+    for (int way = 0; way < 4; way++) begin
+      focus_tap_line = {1'(tap / 4), focus_set, 2'(way)};
+      focus_tap_done = fill_complete[tap/4] && fill_complete_set[4*(tap/4) +: 4] == focus_set
+                       && fill_complete_way[2*(tap/4) +: 2] == 2'(way);
+      if (line_tag[focus_tap_line] == tap_tag[tap] && (line_valid[focus_tap_line] || focus_tap_done)) begin
+        focus_now_hit[tap] = 1'b1;
+        focus_now_way[tap] = 2'(way);
+      end
+      if (line_tag[focus_tap_line] == tap_tag[tap] && line_pending[focus_tap_line] && !focus_tap_done) begin
+        focus_now_pending[tap] = 1'b1;
+        focus_now_way[tap] = 2'(way);
+      end
+    end
+    focus_class_right[tap] = u_miss_unit.class_hit[tap] == focus_now_hit[tap]
+                             && u_miss_unit.class_pending[tap] == focus_now_pending[tap]
+                             && (!(focus_now_hit[tap] || focus_now_pending[tap])
+                                 || u_miss_unit.class_way[tap] == focus_now_way[tap]);
+  end
+end
+
 // LOOKUP CLASSES
 // After its corrections the allocate stage classes every distinct tap of
 // the focus set as the current lines do.
@@ -100,7 +135,7 @@ always_comb begin
   if (!reset && (lk_valid || focus_held)) begin
     for (int tap = 0; tap < 8; tap++) begin
       if (lk_uniq[tap] && lk_set[4*tap +: 4] == focus_set) begin
-        assert (class_right[tap]);
+        assert (focus_class_right[tap]);
       end
     end
   end

@@ -151,13 +151,41 @@ module wait_rebuild_check (
 
   // HELPER RULES
   // Each file is proved with the ones before it taken as proved. The
-  // facts files restate the focus rules for every slot and set.
+  // facts files restate the focus rules for every slot and set, and for the
+  // lines of the lookup stage's taps.
 `include "slot_rules.svh"
 `include "slot_facts.svh"
 `include "record_rules.svh"
 `include "entry_rules.svh"
 `include "line_rules.svh"
 `include "line_facts.svh"
+`include "tap_facts.svh"
+
+  // COPY OF THE FOCUS SLOT'S WAIT VECTOR
+  // The wait vectors of all 128 slots are cut from the other tasks, which
+  // read this copy of the focus slot's vector instead. It is written as the
+  // unit writes its vectors, and the shadow task proves it equal to the
+  // unit's own vector whenever the slot is waiting.
+  logic [23:0] focus_wait;
+
+  always_ff @(posedge clk) begin
+    if (u_miss_unit.mark_waiting && lk_slot == focus_slot) begin
+      focus_wait <= u_miss_unit.all_hit ? '0 : u_miss_unit.new_wait;
+    end else begin
+      if (fill_complete[0]) begin
+        focus_wait[fill_complete_entry[4:0]] <= 1'b0;
+      end
+      if (fill_complete[1]) begin
+        focus_wait[fill_complete_entry[9:5]] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!reset && focus_waiting) begin
+      shadow_equal: assert (focus_wait == u_miss_unit.slot_wait[focus_slot]);
+    end
+  end
 
   // WAIT VECTOR OF THE FOCUS SLOT
   // The vector that the slot keeps, less this cycle's completions, against
@@ -166,7 +194,7 @@ module wait_rebuild_check (
   logic [23:0] rebuilt;
 
   always_comb begin
-    kept = u_miss_unit.slot_wait[focus_slot];
+    kept = focus_wait;
     if (fill_complete[0]) begin
       kept[fill_complete_entry[4:0]] = 1'b0;
     end
@@ -196,13 +224,66 @@ module wait_rebuild_check (
     end
   end
 
+  // CLASSES OF THE HELD RECORD
+  // While the focus slot is held, each distinct tap keeps its line; it stays
+  // pending while it was pending or newly taken one cycle earlier and its
+  // line does not complete now; and a pending tap keeps the entry that its
+  // line waits for. No distinct tap of a valid or held lookup is both hit and
+  // pending, and a pending tap's line is pending. The held task proves these
+  // rules with the tag arrays, and the wait-vector task takes them in place
+  // of the tag arrays, which it cuts.
+  logic [7:0] prev_pending;
+  logic [6:0] prev_line [8];
+  logic [7:0] prev_taken;
+  logic [7:0] completing;
+  logic [7:0] pending_lines;
+  logic [4:0] tap_entry_now [8];
+  logic [4:0] tap_entry_was [8];
+  logic [7:0] entry_kept;
+
+  always_ff @(posedge clk) begin
+    prev_pending <= u_miss_unit.class_pending;
+    prev_line <= u_miss_unit.final_line;
+    prev_taken <= reset ? 8'd0 : u_miss_unit.alloc_en;
+    for (int tap = 0; tap < 8; tap++) begin
+      tap_entry_was[tap] <= u_miss_unit.alloc_en[tap] ? u_miss_unit.alloc_id[tap] : tap_entry_now[tap];
+    end
+  end
+
+  always_comb begin
+    for (int tap = 0; tap < 8; tap++) begin
+      pending_lines[tap] = line_pending[u_miss_unit.final_line[tap]];
+      tap_entry_now[tap] = u_miss_unit.line_entry[u_miss_unit.final_line[tap]];
+      entry_kept[tap] = !(lk_uniq[tap] && u_miss_unit.class_pending[tap]) || tap_entry_now[tap] == tap_entry_was[tap];
+      completing[tap] = fill_complete[tap/4]
+                        && {1'(tap / 4), fill_complete_set[4*(tap/4) +: 4], fill_complete_way[2*(tap/4) +: 2]}
+                           == u_miss_unit.final_line[tap];
+    end
+    if (!reset && (lk_valid || focus_held)) begin
+      single_class: assert ((lk_uniq & u_miss_unit.class_hit & u_miss_unit.class_pending) == 8'd0);
+      pending_line: assert ((lk_uniq & u_miss_unit.class_pending & ~pending_lines) == 8'd0);
+    end
+    if (!reset && focus_held) begin
+      held_lines: assert (((u_miss_unit.final_line[0] == prev_line[0]) || !lk_uniq[0])
+                          && ((u_miss_unit.final_line[1] == prev_line[1]) || !lk_uniq[1])
+                          && ((u_miss_unit.final_line[2] == prev_line[2]) || !lk_uniq[2])
+                          && ((u_miss_unit.final_line[3] == prev_line[3]) || !lk_uniq[3])
+                          && ((u_miss_unit.final_line[4] == prev_line[4]) || !lk_uniq[4])
+                          && ((u_miss_unit.final_line[5] == prev_line[5]) || !lk_uniq[5])
+                          && ((u_miss_unit.final_line[6] == prev_line[6]) || !lk_uniq[6])
+                          && ((u_miss_unit.final_line[7] == prev_line[7]) || !lk_uniq[7]));
+      held_pending: assert ((lk_uniq & (u_miss_unit.class_pending ^ ((prev_pending | prev_taken) & ~completing)))
+                            == 8'd0);
+      held_entries: assert (entry_kept == 8'hFF);
+    end
+  end
+
   // REACHED
   always_comb begin
     if (!reset && focus_held) begin
-      held_complete: cover (kept != u_miss_unit.slot_wait[focus_slot]);
-      held_last: cover (u_miss_unit.slot_wait[focus_slot] != 24'd0 && kept == 24'd0);
-      held_two: cover ($countones(u_miss_unit.slot_wait[focus_slot]) >= 2
-                       && kept != u_miss_unit.slot_wait[focus_slot]);
+      held_complete: cover (kept != focus_wait);
+      held_last: cover (focus_wait != 24'd0 && kept == 24'd0);
+      held_two: cover ($countones(focus_wait) >= 2 && kept != focus_wait);
     end
   end
 
