@@ -14,10 +14,7 @@ module unit_rules (
   input logic [23:0]  entry_live,
   input logic [23:0]  entry_done,
   input logic [7:0]   alloc_en,
-  input logic [6:0]   final_line [8],
-  input logic         lookup_ready,
-  input logic [7:0]   lk_uniq,
-  input logic [7:0]   class_miss
+  input logic [6:0]   final_line [8]
 );
 
   // LINES TAKEN ONE CYCLE AGO
@@ -58,24 +55,16 @@ module unit_rules (
   end
 
   always_comb begin
-    if (fill_complete[0]) begin
+    if (!reset && fill_complete[0]) begin
       completion_fine: assume (line_pending[complete_line[0]]
                                && fill_complete_entry[4:0] == line_entry[complete_line[0]]
                                && complete_named[0] && !complete_fresh[0]);
     end
-    if (fill_complete[1]) begin
+    if (!reset && fill_complete[1]) begin
       completion_coarse: assume (line_pending[complete_line[1]]
                                  && fill_complete_entry[9:5] == line_entry[complete_line[1]]
                                  && complete_named[1] && !complete_fresh[1]);
     end
-  end
-
-  // READY LOOKUP
-  // A ready hit still pins every line that it looked up, so its second
-  // lookup finds every tile. The pin counts and the record store are outside
-  // this proof, and this rule stands in for them.
-  always_comb begin
-    ready_hits: assume (!lookup_ready || (lk_uniq & class_miss) == 8'd0);
   end
 
 endmodule
@@ -96,8 +85,5 @@ bind miss_unit unit_rules u_unit_rules (
   .entry_live          (entry_live),
   .entry_done          (entry_done),
   .alloc_en            (alloc_en),
-  .final_line          (final_line),
-  .lookup_ready        (lookup_ready),
-  .lk_uniq             (lk_uniq),
-  .class_miss          (class_miss)
+  .final_line          (final_line)
 );

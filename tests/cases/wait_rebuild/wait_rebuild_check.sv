@@ -11,11 +11,16 @@ module wait_rebuild_check (
   input logic          req_ready,
   input logic [383:0]  cfg_base,
   input logic          fill_valid,
+`ifdef FILL_SOURCE
+  input logic [255:0]  fill_data,
+  input logic [1:0]    focus_beat,
+`else
   input logic          fill_ready,
   input logic [1:0]    fill_complete,
   input logic [7:0]    fill_complete_set,
   input logic [3:0]    fill_complete_way,
   input logic [9:0]    fill_complete_entry,
+`endif
   input logic          blend_credit,
   input logic [6:0]    focus_slot,
   input logic [3:0]    focus_set,
@@ -122,9 +127,53 @@ module wait_rebuild_check (
                                      && !u_miss_unit.slot_retry[oldest_slot]));
   end
 
+  // FILL SOURCE
+  // The fill task takes the completions from the latent cache's fill buffer,
+  // fed by the miss unit's fill sequencer, instead of free inputs under the
+  // completion rule. Its banks are left out: their read data is free.
+`ifdef FILL_SOURCE
+  logic          fill_ready;
+  logic [1:0]    fill_complete;
+  logic [7:0]    fill_complete_set;
+  logic [3:0]    fill_complete_way;
+  logic [9:0]    fill_complete_entry;
+`endif
+
   // UNITS
   coord_tag u_coord_tag (.*);
   miss_unit u_miss_unit (.*);
+`ifdef FILL_SOURCE
+  latent_cache u_latent_cache (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (1'b0),
+    .rd_en               (rd_en),
+    .rd_grid             (rd_grid),
+    .rd_slot             (rd_slot),
+    .rd_material         (rd_material),
+    .rd_frac             (rd_frac),
+    .rd_parity           (rd_parity),
+    .rd_word             (rd_word),
+    .fill_ready          (fill_ready),
+    .fill_data           (fill_data),
+    .fill_push           (fill_push),
+    .fill_push_grid      (fill_push_grid),
+    .fill_push_set       (fill_push_set),
+    .fill_push_way       (fill_push_way),
+    .fill_push_quad      (fill_push_quad),
+    .fill_push_entry     (fill_push_entry),
+    .fill_complete       (fill_complete),
+    .fill_complete_set   (fill_complete_set),
+    .fill_complete_way   (fill_complete_way),
+    .fill_complete_entry (fill_complete_entry),
+    .tap_valid           (),
+    .tap_grid            (),
+    .tap_slot            (),
+    .tap_material        (),
+    .tap_frac            (),
+    .tap_data            ()
+  );
+`endif
 
   // FOCUS SLOT
   // The slot rules and the wait vector are checked for one free constant
@@ -160,6 +209,13 @@ module wait_rebuild_check (
 `include "line_rules.svh"
 `include "line_facts.svh"
 `include "tap_facts.svh"
+`include "store_rules.svh"
+`include "ready_rules.svh"
+`include "ready_facts.svh"
+`include "pin_rules.svh"
+`ifdef FILL_SOURCE
+`include "fill_rules.svh"
+`endif
 
   // COPY OF THE FOCUS SLOT'S WAIT VECTOR
   // The wait vectors of all 128 slots are cut from the other tasks, which
@@ -275,6 +331,36 @@ module wait_rebuild_check (
       held_pending: assert ((lk_uniq & (u_miss_unit.class_pending ^ ((prev_pending | prev_taken) & ~completing)))
                             == 8'd0);
       held_entries: assert (entry_kept == 8'hFF);
+    end
+  end
+
+  // THE FOCUS SLOT'S WAIT VECTOR IN THE MUTANT
+  // The mutant writes the vector of the slot that the lookup stage holds in
+  // every cycle. The check keeps the focus slot's vector as the mutant would
+  // write it, and the mutant task proves it equal to the design's while the
+  // slot waits. It takes the wait-vector rule for every entry at once, which
+  // holds since the focus entry is free.
+  logic [23:0] mutant_wait;
+
+  always_ff @(posedge clk) begin
+    if (lk_slot == focus_slot) begin
+      mutant_wait <= u_miss_unit.all_hit ? '0 : u_miss_unit.new_wait;
+    end else begin
+      if (fill_complete[0]) begin
+        mutant_wait[fill_complete_entry[4:0]] <= 1'b0;
+      end
+      if (fill_complete[1]) begin
+        mutant_wait[fill_complete_entry[9:5]] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!reset && lk_slot == focus_slot && focus_waiting && !u_miss_unit.mark_waiting) begin
+      wait_all: assert (rebuilt == kept);
+    end
+    if (!reset && focus_waiting) begin
+      mutant_equal: assert (mutant_wait == focus_wait);
     end
   end
 
