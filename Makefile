@@ -15,6 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/hotspots.mk
+include tests/lockstep/lockstep.mk
 
 # STAGES
 # A stage runs again only when the content of one of its inputs changes; file dates do not count. The arguments
@@ -86,6 +87,7 @@ ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq 
 # through global placement.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) lockstep-ci
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND FINISH
@@ -263,6 +265,7 @@ signoff: gds
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/floorplan/bumps.csv $(SIGNOFF_OUT)/ir_map.png || status=1; \
 	$(MAKE) check-own CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) views views-check || status=1; \
+	$(MAKE) lockstep || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS

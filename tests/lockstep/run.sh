@@ -1,0 +1,93 @@
+#!/bin/bash
+set -u
+out=$1
+tests=${LOCKSTEP_TESTS:?}
+seeds=${LOCKSTEP_SEEDS:?}
+cycles=${LOCKSTEP_CYCLES:?}
+release=${LOCKSTEP_RELEASE:?}
+break_expression=${LOCKSTEP_BREAK:-}
+here=$(dirname "$0")
+
+if [ -z "${SIM:-}" ]; then
+  echo "LOCKSTEP FAIL: no simulator command is set (SIM)"
+  exit 1
+fi
+mkdir -p "$out"
+started=$(date +%s)
+passed=0
+failed=0
+
+# REFERENCE AND CURRENT DESIGN
+python3 "$here/prepare.py" --prefix ref_ --commit "$release" "$out/ref" || exit 1
+python3 "$here/prepare.py" --prefix new_ "$out/new" || exit 1
+mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+if [ ${#bench_files[@]} -eq 0 ]; then
+  echo "LOCKSTEP FAIL: design.json lists no bench files"
+  exit 1
+fi
+if [ "$tests" = all ]; then
+  tests=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=")))')
+  if [ -z "$tests" ]; then
+    echo "LOCKSTEP FAIL: design.json lists no bench tests"
+    exit 1
+  fi
+fi
+shared="tb/cells/ICGx1_ASAP7_75t_L.sv $(ls tb/macros/*.sv)"
+reference=$(cat "$out/ref/files.f")
+current=$(cat "$out/new/files.f")
+
+# A run passes on exit 0 with its own end line and the comparison's pass line, and on nothing else.
+check_run() {
+  local name=$1 log=$2 status=$3 end_line=$4
+  if [ "$status" -eq 0 ] && grep -qx "$end_line" "$log" && grep -q '^LOCKSTEP PASS' "$log" && ! grep -q 'LOCKSTEP MISMATCH' "$log"; then
+    echo "PASS $name: $(grep '^LOCKSTEP PASS' "$log" | sed 's/^LOCKSTEP PASS //')"
+    passed=$((passed + 1))
+  else
+    grep -m3 -E 'LOCKSTEP MISMATCH|BENCH FAIL|FATAL|rror' "$log"
+    echo "FAIL $name: exit $status, see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# BENCH TESTS
+for test in $tests; do
+  log=$out/bench_$test.log
+  $SIM $shared $reference $current "$here/lockstep_top.sv" "${bench_files[@]}" --top pattie_ndc_tb +test="$test" > "$log" 2>&1
+  check_run "bench $test" "$log" $? "BENCH PASS"
+done
+
+# RANDOM TRAFFIC
+for seed in $seeds; do
+  log=$out/random_$seed.log
+  $SIM $shared $reference $current "$here/lockstep_top.sv" model/ndc_model_pkg.sv "$here/random_tb.sv" \
+    --top lockstep_random_tb +seed="$seed" +cycles="$cycles" > "$log" 2>&1
+  check_run "random seed $seed" "$log" $? "RANDOM DONE"
+  sed -n '/^hits accepted/,/^weight reloads/p' "$log" | sed 's/^/  /'
+done
+
+# BROKEN COPY
+# One miss-unit constant is changed in a copy of the current design, and the comparison must stop on it.
+if [ -n "$break_expression" ]; then
+  log=$out/broken.log
+  mkdir -p "$out/broken"
+  sed "$break_expression" "$out/new/miss_unit.sv" > "$out/broken/miss_unit.sv"
+  if cmp -s "$out/new/miss_unit.sv" "$out/broken/miss_unit.sv"; then
+    echo "FAIL broken copy: '$break_expression' changes nothing in miss_unit.sv"
+    failed=$((failed + 1))
+  else
+    broken=$(grep -v '/miss_unit\.sv$' "$out/new/files.f")
+    $SIM $shared $reference $broken "$out/broken/miss_unit.sv" "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
+      "$here/random_tb.sv" --top lockstep_random_tb +seed=1 +cycles=40000 > "$log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' "$log"; then
+      echo "PASS broken copy rejected: $(grep -m1 '^LOCKSTEP MISMATCH' "$log")"
+      passed=$((passed + 1))
+    else
+      echo "FAIL broken copy: the comparison did not stop on it (exit $status), see $log"
+      failed=$((failed + 1))
+    fi
+  fi
+fi
+
+echo "LOCKSTEP $passed passed, $failed failed in $(( $(date +%s) - started )) s"
+[ "$failed" -eq 0 ]
