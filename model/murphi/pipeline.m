@@ -17,6 +17,8 @@ const
   JOIN_CORRECTION: true;       -- a miss on the last allocated tile joins it
   COMPLETE_CORRECTION: true;   -- a pending hit on a completing line becomes a hit
   PIN_RETRY: true;             -- a pin count falling to zero sets the retry request
+  OPEN_MATCH: true;            -- the entry search takes open entries only
+  YOUNGEST_BY_AGE: true;       -- the youngest entry is counted from the head
 
 type
   SetId: 0..SETS-1;
@@ -40,20 +42,27 @@ type
   Kind: enum {First, Again, Replay};
   Found: enum {Hit, Pending, Miss};
 
+  -- The pin count stands for the line's linear-feedback counter. The counter
+  -- encodes the same count and moves by one a step, so the model keeps the
+  -- number it encodes.
   Line: record
     tag: TileId;          -- undefined while the way is empty
     valid: boolean;
     pending: boolean;
-    entry: EntryId;       -- undefined unless pending
     pins: SlotCount;
     quads: BeatCount;     -- quads written since allocation
+    entry: EntryId;       -- model only, the entry allocated while pending
   end;
 
+  -- A slot keeps the youngest entry it waits for and a flag. The number
+  -- stays after the flag clears, as in the RTL, so that its reuse is seen.
   Slot: record
     phase: Phase;
     tile: array[SetId] of TileId;   -- undefined where the hit has no tile
     way: array[SetId] of WayId;     -- pinned way, undefined while unpinned
-    wait: array[EntryId] of boolean;
+    entry: EntryId;                 -- undefined until the hit first waits
+    waiting: boolean;
+    wait: array[EntryId] of boolean;  -- model only, the 1.0.1 wait vector
   end;
 
   Stage: record
@@ -66,18 +75,23 @@ type
     kind: Kind;
     found: array[SetId] of Found;
     way: array[SetId] of WayId;
-    entry: array[SetId] of EntryId;
   end;
 
   Victim: record
     way: WayId;
     tile: TileId;
-    entry: EntryId;
   end;
 
   Place: record
     set: SetId;
     way: WayId;
+  end;
+
+  Request: record
+    set: SetId;           -- kept after the free only for the search without the open flag
+    way: WayId;
+    open: boolean;        -- allocated, tile not complete
+    done: boolean;        -- complete, not yet freed at the head
   end;
 
   Beat: record
@@ -102,7 +116,7 @@ var
   last_complete: Place;
   retry_request: boolean;
 
-  table: array[EntryId] of Place;
+  table: array[EntryId] of Request;
   table_head: EntryId;
   table_count: EntryCount;
   table_sent: EntryCount;
@@ -135,6 +149,35 @@ end;
 function Age(s: SlotId): SlotCount;
 begin
   return (s + SLOTS - rob_head) % SLOTS;
+end;
+
+function EntryAge(e: EntryId): EntryCount;
+begin
+  return (e + ENTRIES - table_head) % ENTRIES;
+end;
+
+-- Younger in table order from the head. With the switch off the entry
+-- numbers are compared as they are, which goes wrong once the table wraps.
+function Younger(a: EntryId; b: EntryId): boolean;
+begin
+  if YOUNGEST_BY_AGE then
+    return EntryAge(a) > EntryAge(b);
+  end;
+  return a > b;
+end;
+
+-- Entry search of a pending tap. Only one open entry can name a line, so
+-- the lowest match is taken as the RTL's priority encoder does.
+function Search(s: SetId; w: WayId): EntryCount;
+begin
+  for e: EntryId do
+    if table[e].open | (!OPEN_MATCH & !isundefined(table[e].set)) then
+      if table[e].set = s & table[e].way = w then
+        return e;
+      end;
+    end;
+  end;
+  return ENTRIES;
 end;
 
 function Oldest(phase: Phase): SlotCount;
@@ -202,6 +245,10 @@ begin
   undefine last_complete;
   retry_request := false;
   undefine table;
+  for e: EntryId do
+    table[e].open := false;
+    table[e].done := false;
+  end;
   table_head := 0;
   table_count := 0;
   table_sent := 0;
@@ -264,7 +311,7 @@ var
   next_victim: array[SetId] of Victim;
   found: Found;
   way: WayId;
-  entry: EntryId;
+  match: EntryCount;
   result: array[SetId] of Found;
   result_way: array[SetId] of WayId;
   result_entry: array[SetId] of EntryId;
@@ -273,10 +320,13 @@ var
   possible: boolean;
   victim: array[SetId] of WayId;
   tail: EntryId;
+  last_new: EntryId;
+  joined: boolean;
+  youngest: EntryId;
   h: SlotId;
   t: TileId;
-  ready_pick: SlotCount;
-  retry_pick: SlotCount;
+  select: Phase;
+  pick: SlotCount;
   fill_ready: boolean;
   request_ready: boolean;
   new_slot: SlotId;
@@ -290,12 +340,19 @@ begin
   undefine complete_place;
   undefine complete_entry;
   if completing then
-    complete_place := table[table_head];
+    complete_place.set := table[table_head].set;
+    complete_place.way := table[table_head].way;
     complete_entry := table_head;
   end;
   retiring := inflight > 0 & slot[rob_head].phase = Done;
-  ready_pick := Oldest(Ready);
-  retry_pick := Oldest(Retry);
+
+  -- one oldest-first select, ready flags ahead of retry flags
+  if Oldest(Ready) < SLOTS then
+    select := Ready;
+  else
+    select := Retry;
+  end;
+  pick := Oldest(select);
   fill_ready := buffer_count < BUFFER;
   retry_set := completing;
   request_ready := table_sent < table_count;
@@ -317,7 +374,6 @@ begin
               next_lookup.found[s] := Hit;
             else
               next_lookup.found[s] := Pending;
-              next_lookup.entry[s] := line[s][w].entry;
             end;
           end;
         end;
@@ -337,12 +393,8 @@ begin
         t := slot[h].tile[s];
         found := allocate.found[s];
         undefine way;
-        undefine entry;
         if found != Miss then
           way := allocate.way[s];
-        end;
-        if found = Pending then
-          entry := allocate.entry[s];
         end;
         if VICTIM_CORRECTION & found = Hit & !isundefined(last_victim[s].way) then
           if last_victim[s].way = way then
@@ -354,17 +406,14 @@ begin
           if last_victim[s].tile = t then
             found := Pending;
             way := last_victim[s].way;
-            entry := last_victim[s].entry;
           end;
         end;
         if COMPLETE_CORRECTION & found = Pending then
           if completing & complete_place.set = s & complete_place.way = way then
             found := Hit;
-            undefine entry;
           elsif !isundefined(last_complete.set) then
             if last_complete.set = s & last_complete.way = way then
               found := Hit;
-              undefine entry;
             end;
           end;
         end;
@@ -372,8 +421,13 @@ begin
         if found != Miss then
           result_way[s] := way;
         end;
+
+        -- entry search against the table as it stood at the start of the cycle
         if found = Pending then
-          result_entry[s] := entry;
+          match := Search(s, way);
+          if match < ENTRIES then
+            result_entry[s] := match;
+          end;
         end;
       end;
     end;
@@ -420,6 +474,11 @@ begin
       end;
     elsif all_hit | possible then
       tail := (table_head + table_count) % ENTRIES;
+      if misses > 0 then
+        last_new := (tail + misses - 1) % ENTRIES;
+      end;
+      joined := false;
+      undefine youngest;
       for s: SetId do
         if !isundefined(result[s]) then
           t := slot[h].tile[s];
@@ -437,10 +496,11 @@ begin
             line[s][way].quads := 0;
             table[tail].set := s;
             table[tail].way := way;
+            table[tail].open := true;
+            table[tail].done := false;
             slot[h].wait[tail] := true;
             next_victim[s].way := way;
             next_victim[s].tile := t;
-            next_victim[s].entry := tail;
             tail := (tail + 1) % ENTRIES;
             table_count := table_count + 1;
           else
@@ -452,8 +512,15 @@ begin
                 "data: a hit uses a line that is not valid";
             else
               assert line[s][way].pending "a join on a line that is not pending";
-              assert line[s][way].entry = result_entry[s] "a join on the wrong entry";
-              slot[h].wait[result_entry[s]] := true;
+              assert !isundefined(result_entry[s]) "a pending tap finds no open entry";
+              assert result_entry[s] = line[s][way].entry "a pending tap finds another entry than its line's";
+              slot[h].wait[line[s][way].entry] := true;
+              if !joined then
+                youngest := result_entry[s];
+              elsif Younger(result_entry[s], youngest) then
+                youngest := result_entry[s];
+              end;
+              joined := true;
             end;
           end;
           line[s][way].pins := line[s][way].pins + 1;
@@ -471,6 +538,15 @@ begin
         end;
       else
         slot[h].phase := Waiting;
+      end;
+
+      -- youngest entry waited for, new entries being younger than any in the table
+      if misses > 0 then
+        slot[h].entry := last_new;
+        slot[h].waiting := true;
+      elsif joined then
+        slot[h].entry := youngest;
+        slot[h].waiting := true;
       end;
     else
       slot[h].phase := Retry;
@@ -525,6 +601,7 @@ begin
     assert table_sent > 0 "fill: a beat with no request outstanding";
     assert beat.entry = table_head "order: a beat of another tile than the oldest request";
     assert beat.quad = head_written "order: beats out of quad order";
+    assert table[table_head].open "fill: a beat for an entry that is not open";
     alias place: table[table_head] do
       line[place.set][place.way].quads := line[place.set][place.way].quads + 1;
     end;
@@ -539,22 +616,37 @@ begin
       l.pending := false;
       undefine l.entry;
     end;
+    table[complete_entry].open := false;
+    table[complete_entry].done := true;
     for g: SlotId do
       if slot[g].phase != Free then
         slot[g].wait[complete_entry] := false;
+        if slot[g].waiting & slot[g].entry = complete_entry then
+          slot[g].waiting := false;
+        end;
       end;
     end;
-    undefine table[table_head];
-    table_head := (table_head + 1) % ENTRIES;
-    table_count := table_count - 1;
-    table_sent := table_sent - 1;
     head_written := 0;
   end;
 
-  -- waiting hits whose entries are all done
+  -- free the head once done
+  if table_count > 0 then
+    if table[table_head].done then
+      table[table_head].done := false;
+      if OPEN_MATCH then
+        undefine table[table_head].set;
+        undefine table[table_head].way;
+      end;
+      table_head := (table_head + 1) % ENTRIES;
+      table_count := table_count - 1;
+      table_sent := table_sent - 1;
+    end;
+  end;
+
+  -- waiting hits whose flag has cleared
   for g: SlotId do
     if slot[g].phase = Waiting then
-      if forall e: EntryId do !slot[g].wait[e] end then
+      if !slot[g].waiting then
         slot[g].phase := Ready;
       end;
     end;
@@ -562,17 +654,17 @@ begin
 
   -- lookup source: ready, then retry, then new
   undefine next_tap;
-  if ready_pick < SLOTS then
+  if select = Ready then
     if !retiring then
-      next_tap.slot := ready_pick;
+      next_tap.slot := pick;
       next_tap.kind := Replay;
-      slot[ready_pick].phase := Front;
+      slot[pick].phase := Front;
     end;
-  elsif retry_request & retry_pick < SLOTS then
+  elsif retry_request & pick < SLOTS then
     if !retiring then
-      next_tap.slot := retry_pick;
+      next_tap.slot := pick;
       next_tap.kind := Again;
-      slot[retry_pick].phase := Front;
+      slot[pick].phase := Front;
       retry_request := false;
     end;
   else
@@ -647,6 +739,7 @@ begin
     new_slot := (rob_head + inflight) % SLOTS;
     assert slot[new_slot].phase = Free "accept: slot still in use";
     slot[new_slot].phase := Port;
+    slot[new_slot].waiting := false;
     for e: EntryId do
       slot[new_slot].wait[e] := false;
     end;
@@ -688,6 +781,48 @@ invariant "a line is valid or pending only with a tag"
   forall s: SetId do forall w: WayId do
     (line[s][w].valid | line[s][w].pending) = !isundefined(line[s][w].tag)
   end end;
+
+-- With one grid the head is the entry that completes, so it is freed in
+-- the cycle of its completion and no entry stays done past a cycle.
+invariant "table: an entry is open exactly from the head to the tail"
+  forall e: EntryId do
+    (table[e].open = (EntryAge(e) < table_count)) & !table[e].done
+  end;
+
+invariant "table: a pending line has its own entry open"
+  forall s: SetId do forall w: WayId do
+    line[s][w].pending ->
+      (table[line[s][w].entry].open
+       & table[line[s][w].entry].set = s & table[line[s][w].entry].way = w)
+  end end;
+
+invariant "table: no two open entries name one line"
+  forall a: EntryId do forall b: EntryId do
+    (a != b & table[a].open & table[b].open) ->
+      !(table[a].set = table[b].set & table[a].way = table[b].way)
+  end end;
+
+invariant "wait: a slot waits exactly while its released wait vector is not empty"
+  forall h: SlotId do
+    slot[h].phase != Free ->
+      slot[h].waiting = exists e: EntryId do slot[h].wait[e] end
+  end;
+
+invariant "wait: a waiting slot names an open entry of a line that it pins"
+  forall h: SlotId do
+    (slot[h].phase != Free & slot[h].waiting) ->
+      (table[slot[h].entry].open
+       & exists s: SetId do
+           !isundefined(slot[h].way[s])
+           & table[slot[h].entry].set = s & table[slot[h].entry].way = slot[h].way[s]
+         end)
+  end;
+
+cover "wrap: a slot holds the number of an entry freed and allocated again"
+  exists h: SlotId do
+    slot[h].phase != Free & !slot[h].waiting & !isundefined(slot[h].entry)
+    & table[slot[h].entry].open
+  end;
 
 liveness "deadlock: every accepted hit retires once hits stop"
   closed & inflight = 0;

@@ -36,7 +36,7 @@ check() {
     if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
       echo "PASS $name: ${states:-?}, ${seconds} s"
     else
-      echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')"
+      echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')$(grep 'not hit' "$log" | sed 's/^[[:space:]]*/ /')"
       failed=1
     fi
   else
@@ -69,5 +69,9 @@ check pipeline_no_join_correction "$(variant pipeline.m JOIN_CORRECTION pipeline
   "no tile has two lines in a set"
 check pipeline_no_complete_correction "$(variant pipeline.m COMPLETE_CORRECTION pipeline_no_complete_correction)" \
   "a join on a line that is not pending"
+check pipeline_no_open_match "$(variant pipeline.m OPEN_MATCH pipeline_no_open_match)" \
+  "a pending tap finds another entry than its line's"
+check pipeline_no_youngest_by_age "$(variant pipeline.m YOUNGEST_BY_AGE pipeline_no_youngest_by_age)" \
+  "released wait vector is not empty"
 
 exit $failed
