@@ -47,6 +47,17 @@ synth:
 unit-sizes:
 	SYNTH="$(SYNTH)" THREADS=$(THREADS) tools/unit_sizes.sh $(BUILD)/unit_sizes $(TOP) $(BUILD)/synth/results.rpt $(RTL_FILES)
 
+# The miss unit's cells by structure, from the netlist of its unit synthesis (plan, Cells by unit).
+.PHONY: miss-breakdown miss-breakdown-cases
+miss-breakdown:
+	python3 scripts/miss_breakdown.py $(BUILD)/unit_sizes/miss_unit/miss_unit.v
+
+# A netlist with a register that no structure claims must be rejected.
+miss-breakdown-cases:
+	@if python3 scripts/miss_breakdown.py tests/cases/miss_breakdown/unclaimed_register.v > $(BUILD)/miss_breakdown_case.log 2>&1; \
+	  then echo "miss-breakdown-cases: FAIL, the unclaimed register was not rejected"; exit 1; \
+	  else echo "miss-breakdown-cases: rejected: $$(tail -1 $(BUILD)/miss_breakdown_case.log)"; fi
+
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	  flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl tools/tools.mk,$(call pnr_command,flow/floorplan.tcl),$(PNR_LOG_ERRORS))
@@ -81,7 +92,7 @@ early: place
 	@test -f $(SIGNOFF_CONFIG) || { echo "early: FAIL, $(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(BUILD)/early -j $(THREADS)
 
-ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early merge-gds-cases
+ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early merge-gds-cases miss-breakdown-cases
 
 # Landing checks: the sign-off checks of the sources and testbench with coverage and mutants, then the flow
 # through global placement.
