@@ -252,3 +252,138 @@ see it. The counterexamples became bench cases at the design's size.
      - messages model; ``hazards`` case P4. The pipeline model reaches it
        only at four slots, where the run with the retry in place did not
        finish in 15 minutes and was left out.
+
+Release 1.1 reviews
+-------------------
+
+The job for release 1.1 (the miss unit's area and power at the frozen
+outline, with the top-level testbench and reference model locked) had a
+review of its own before it was filed, with findings J1 to J5. The changed
+miss handling rules (plan, Miss handling and Release 1.1 target) then had
+one review before their RTL, by a reviewer who had not written them, with
+findings K1 to K7. The reviewer worked the cases through the rules by hand,
+backed by a small model of the wait rules, an exhaustive run of the pin
+counter and trial syntheses of each changed structure. The clock gates on
+each slot's wait entries came later, as the second attempt at the cell
+target, and were not part of that review. They change no rule, and the
+lockstep test, the scan shift check and the layout cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The locked bench's hazards run counts exactly 1 + gap cycles of
+       ``hit_ready`` low at each pin handover, although the interface
+       leaves that timing free. Releasing both grids' pins together, or
+       registering the pin-zero trigger, would fail it and any cycle
+       comparison.
+     - serious
+     - The new design moves no cycle at the ports. The lockstep reference
+       is release 1.0.1's RTL under its own module names.
+     - ``make lockstep`` (all ten bench runs and random traffic in
+       lockstep with f7c0feb); the locked bench's ``hazards`` run
+   * - J2
+     - The floorplan check failed below 54% less 2 points, so a smaller
+       netlist at the frozen outline would fail CI and sign-off.
+     - serious
+     - 54% is judged at freeze. With the outline frozen the check judges
+       the outline itself and the upper band, and reports the
+       utilization (plan, Frozen outline).
+     - ``make check-floorplan``; case ``frozen_outline`` of ``make
+       check-floorplan-cases`` fails on a changed outline
+   * - J3
+     - Tests outside the locked bench do not count at a release, and a
+       90% coverage floor was far below 1.0.1's figures.
+     - serious
+     - The locked bench alone binds. Mutants and coverage are measured
+       with it at the first landing of the new RTL, coverage stays at 98%
+       or more, and each survivor gets a test of the project's own or a
+       proof (testbench notes, Release 1.1 mutants).
+     - sign-off ``coverage`` and ``mutants`` at the first landing, both
+       draws
+   * - J4
+     - A cell target set before the breakdown could not be traced to the
+       structures that save it, and unit synthesis counts state moved to
+       another unit as saved.
+     - serious
+     - The target is the sum of the savings that the breakdown names,
+       judged on the flat synthesis, placed cells and cell area (plan,
+       Miss unit by structure, Release 1.1 target).
+     - ``make miss-breakdown`` before and after; the release 1.1 record
+   * - J5
+     - The protocol models held the tables being replaced, so the hazard
+       of an entry freed at the head and reused while a slot still names
+       it would never be modelled.
+     - serious
+     - The pipeline model holds the new tables, keeps the 1.0.1 wait
+       vector and line entry as model-only state and compares them every
+       step. Both models were rerun.
+     - ``make model`` (protocol models note, Release 1.1), with two new
+       switches that must fail
+   * - K1
+     - A core reset in mid-traffic would leave an open flag set on a
+       freed entry. A later join on the same line would find two open
+       entries, wait for the stale one and hang.
+     - serious
+     - The open flags are reset with the table. An assertion requires
+       exactly one open entry for each pending tap, and another that every
+       open entry is live.
+     - random lockstep traffic with core resets in mid-traffic; bad copy
+       without the reset rejected; assertions ``pending_lost`` and
+       ``open_dead``
+   * - K2
+     - The plan's sum for the last new entry had no wrap at 24. With the
+       tail at 22 and three new entries it named entry 24, which never
+       completes.
+     - serious
+     - The sum is taken modulo 24 (plan, Slot state).
+     - bad copy without the wrap rejected by the lockstep test; the
+       assertion ``wait_dead`` (a set flag names an open entry of its
+       grid)
+   * - K3
+     - If the entry search used the uncorrected pending class, a tap whose
+       line completes in the allocate cycle would find its entry still
+       open and the slot would wait for an entry that has completed.
+     - minor
+     - The search uses the taps still pending after the corrections,
+       the set that built the 1.0.1 wait vector. An assertion forbids a
+       load of an entry that completes in the same cycle.
+     - directed lockstep cases on the join and completion cycles; bad
+       copy rejected; assertion ``load_completing``
+   * - K4
+     - If only waiting grids were written at a mark, a slot first used by
+       an all-hit lookup with a full queue would keep unknown or stale
+       flags.
+     - minor
+     - Both flags and both entries are written at every mark.
+     - bench and lockstep runs in four states (an unknown output fails
+       the comparison); four-state reset check of ``make check-own``
+   * - K5
+     - The shared select saves about 500 cells in a trial synthesis, not
+       1,500, so the target was about 1,000 too high.
+     - minor
+     - The plan keeps the estimate written before the RTL and records
+       the measured savings structure by structure beside it.
+     - ``make miss-breakdown`` on the new unit (plan, Release 1.1 target)
+   * - K6
+     - The pin wrap assertion compared the counter with binary values, and
+       three proofs and a mutant script read the old state by name.
+     - minor
+     - The assertion compares the counter with the states for zero and
+       for 128 pins. The proofs of 1.0.1's mutants that read the old
+       state are retired with the commit on which they last passed.
+     - ``pin_wrap`` in the bench runs; testbench notes, Release 1.1
+       mutants
+   * - K7
+     - Nothing showed the cycle-for-cycle claim, and equivalence checking
+       cannot compare re-encoded registers.
+     - minor
+     - A lockstep test of 1.0.1 and 1.1 on the same inputs, and the
+       pipeline model on the new tables (J5).
+     - ``make lockstep``; ``make model``

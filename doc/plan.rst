@@ -280,10 +280,22 @@ Miss handling
 Line state
 ~~~~~~~~~~
 
-Each grid has 16 sets of 4 ways. A line holds a tag, ``valid``,
-``pending`` (allocated, fill not complete) with the request entry it waits
-for, an 8-bit pin count and its LRU age. A lookup classes each tap as a hit
-(tag equal, valid), a pending hit (tag equal, pending) or a miss.
+Each grid has 16 sets of 4 ways. A line holds a tag, ``valid``, ``pending``
+(allocated, fill not complete), a pin count and its LRU age. A lookup classes
+each tap as a hit (tag equal, valid), a pending hit (tag equal, pending) or a
+miss.
+
+A pending line has exactly one open request entry, the one allocated for it,
+so the line keeps no entry number of its own. The allocate stage finds the
+entry of a pending tap by comparing the tap's grid, set and way with the open
+entries of the request table (Requests and fills).
+
+The pin count moves by at most one a cycle and is only ever compared with
+zero and one, so each line keeps it as an 8-bit linear-feedback up/down
+counter (XNOR feedback on bits 8, 6, 5 and 4, all-zero for no pin). A step
+up shifts left and a step down shifts right, with no carry chain. The count
+never exceeds 128 (one pin for each slot), well under the counter's 255
+states.
 
 Allocate stage
 ~~~~~~~~~~~~~~
@@ -323,12 +335,39 @@ the hit waits for every entry it allocated or joined.
 Slot state
 ~~~~~~~~~~
 
-Each of the 128 slots has a wait vector over the 24 entries, a retry flag
-and a ready flag.
+Each of the 128 slots has a waiting flag, a retry flag, and for each grid the
+entry that it waits for with a flag that it still waits. Within one grid the
+fill buffer writes its oldest beat first, so that grid's tiles complete in
+table order. A hit that waits for several entries of a grid therefore needs
+to hold only the youngest of them. When a completion of that grid names it,
+every older entry of the grid is complete too, and the flag clears. Across
+the two grids completions come in any order, hence one entry for each grid.
 
+- Both entries and both flags are written whenever the slot is marked
+  waiting. Entries that the hit allocates are younger than every entry in the
+  table, so a grid in which it allocates waits for its last new entry: the
+  tail plus the number of new entries up to and including that grid, less
+  one, modulo 24. A grid in which it allocates nothing waits for the
+  youngest, in table order from the head, of the open entries that its
+  pending taps found. These are the taps still pending after the allocate
+  stage's corrections, exactly those whose entries 1.0.1 put into the wait
+  vector. A grid with neither does not wait and its flag is cleared.
+- Each slot's two entries are clocked through a clock gate of their own,
+  enabled only when the slot is marked waiting, so 1,280 flip-flops take no
+  hold multiplexer and see no clock edge while they hold. The flags are not
+  gated, because completions clear them. In shift the gates pass the clock
+  (``scan_en`` on their test enable).
+- An entry is freed only at the head, after its completion, and the flag
+  clears at that completion. So while the flag is set the entry is open and
+  cannot be reused, and an entry number that a slot still holds after the
+  flag cleared is never read. Entries and flags are not reset, since they
+  are read only while the slot waits. The open flags of the table are reset
+  with the table, so no stale open entry survives a reset in mid-traffic.
+- The slot is ready when it waits and neither grid's flag is set. This is
+  the 1.0.1 rule of an empty 24-bit wait vector, cycle for cycle.
 - A first lookup whose eight taps all hit goes straight to the two-entry
   issue queue with its ways. If the queue is full it is marked ready instead.
-- A hit that waits is marked ready when its wait vector is empty. The oldest
+- A hit that waits is marked ready when neither grid's flag is set. The oldest
   ready hit (by age from the oldest slot in flight) is looked up again, with
   its record read from ``record_buf``, and its lines are already pinned, so
   every tap hits and it enters the issue queue.
@@ -338,6 +377,10 @@ and a ready flag.
   that needs the pin-release trigger.
 - The lookup stage takes, in order: a ready hit, a retry, a new hit. While a
   retry request is set, no new hit is accepted.
+- One oldest-first select serves the ready hits and the retries. A cycle
+  plans at most one of them, and a ready hit goes first, so the select takes
+  the ready flags whenever a ready hit can be planned and the retry flags
+  otherwise. Its choice is one-hot and clears the flag that it took.
 
 Rules settled by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +408,9 @@ follows:
 Requests and fills
 ~~~~~~~~~~~~~~~~~~
 
-The request table is a 24-entry queue in allocation order. Requests leave in
+The request table is a 24-entry queue in allocation order. Each entry holds
+its grid, material, tile and victim way, an open flag (allocated, tile not
+complete) and a done flag (complete, not yet freed at the head). Requests leave in
 that order. Fills return in that order, so each beat belongs to the oldest
 entry that has been sent and not yet filled. A beat goes into a four-entry
 fill buffer and is written into the four banks of its grid at
@@ -497,6 +542,139 @@ holds 47% of it. Four units hold 92% of the cells:
   accumulators of 20 bits.
 - ``latent_cache`` is mostly its four-beat fill buffer (1,024 flip-flops)
   and the registered read data, while the eight banks take most of its area.
+
+Miss unit by structure
+^^^^^^^^^^^^^^^^^^^^^^
+
+The breakdown below is of the miss unit synthesized alone as in the table
+above (unit synthesis of e01e5b5, whose miss unit equals release 1.0.1's),
+made by ``make miss-breakdown`` (``scripts/miss_breakdown.py``). A register
+counts to the structure that its name belongs to. A logic cell counts to the
+structures whose registers or output ports it feeds. Where it feeds several,
+it is split evenly between them, and the largest such groups are listed
+after the table. The allocate decision feeds nearly every structure, so
+most of its logic shows up as shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - registers
+     - logic, own
+     - logic, shared
+     - cells
+   * - allocate stage
+     - 30
+     - 10
+     - 317
+     - 357
+   * - line state: pin counts
+     - 1,152
+     - 5,990
+     - 1,368
+     - 8,510
+   * - line state: LRU ages
+     - 256
+     - 2,052
+     - 397
+     - 2,705
+   * - line state: request entry of each line
+     - 640
+     - 3,226
+     - 762
+     - 4,628
+   * - request table
+     - 655
+     - 4,373
+     - 553
+     - 5,581
+   * - fill sequencer
+     - 13
+     - 147
+     - 1
+     - 161
+   * - slot state: wait vectors
+     - 3,072
+     - 8,225
+     - 1,045
+     - 12,342
+   * - slot state: waiting and retry flags
+     - 256
+     - 430
+     - 2,070
+     - 2,756
+   * - the two oldest-first selects
+     - 14
+     - 310
+     - 3,135
+     - 3,459
+   * - issue queue
+     - 193
+     - 332
+     - 235
+     - 760
+   * - miss unit
+     - 6,281
+     - 25,095
+     - 9,884
+     - 41,260
+
+The largest shared groups are the selects with the slot flags (3,373
+cells, the ready and retry flags feeding the prefix chains), the pin counts
+with the selects (1,653, the pin-zero trigger of the retry request), and
+the allocate decision feeding seven to nine structures (2,163). The line
+pending flags live in the tag arrays of ``coord_tag`` and are not counted
+here.
+
+Release 1.1 target
+^^^^^^^^^^^^^^^^^^
+
+The structures below change (Miss handling). The savings are estimated from
+the breakdown, and their sum is the release's target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - change
+     - cells now
+     - estimate after
+     - saving
+   * - wait vectors
+     - one entry number and flag for each grid, 12 bits a slot instead of 24
+       and two 5-bit compares instead of 24 clear gates
+     - 12,342
+     - 4,300
+     - 8,000
+   * - request entry of each line
+     - found among the 24 open table entries by compare, so the 640 line
+       registers, their write from eight taps and their eight 64:1 reads go
+     - 4,628
+     - 1,300
+     - 3,300
+   * - oldest-first selects
+     - one select shared by ready hits and retries
+     - 3,459
+     - 1,900
+     - 1,500
+   * - pin counts
+     - linear-feedback up/down counters, no carry chain
+     - 8,510
+     - 7,000
+     - 1,500
+   * - total
+     -
+     -
+     -
+     - 14,300
+
+The target is 14,300 cells fewer in the flat synthesis, with placed cells
+and cell area falling in proportion. We leave three structures as they are.
+The LRU ages (2,705) are 2 bits a line with a 4-way update, already small.
+The request table (5,581) is mostly its write from any of eight taps into
+any of 24 entries and its read for the request address, and its width is
+set by the tile address. The issue queue and fill sequencer together are
+under 1,000 cells.
 
 The last layout placed 107,368 cells from 89,674 synthesized, 20% more
 (sign-off figures of runs record signoff_3). Placement and repair add the clock tree, hold and
