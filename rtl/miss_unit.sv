@@ -2,6 +2,7 @@
 module miss_unit (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_en,
 
   // LOOKUP RESULT
   input  logic          lk_valid,
@@ -76,9 +77,8 @@ module miss_unit (
   localparam int ENTRIES = 24;
 
   // LINE STATE
-  logic [7:0]   pin_count [128];      // index {grid, set, way}
+  logic [7:0]   pin_count [128];      // index {grid, set, way}, linear-feedback count
   logic [1:0]   lru_age [128];        // 3 is least recently used
-  logic [4:0]   line_entry [128];
   logic [127:0] line_pinned;         // pin count above zero
 
   // TAP FIELDS
@@ -247,21 +247,6 @@ module miss_unit (
     end
   end
 
-  // NEW WAIT VECTOR
-  logic [ENTRIES-1:0] new_wait;
-
-  always_comb begin
-    new_wait = '0;
-    for (int tap = 0; tap < 8; tap++) begin
-      if (lk_uniq[tap] && class_pending[tap]) begin
-        new_wait[line_entry[final_line[tap]]] = 1'b1;
-      end
-      if (alloc_tap[tap]) begin
-        new_wait[alloc_id[tap]] = 1'b1;
-      end
-    end
-  end
-
   // ISSUE QUEUE
   logic [1:0]  queue_count;
   logic        queue_head;
@@ -331,7 +316,28 @@ module miss_unit (
 
   // PIN COUNTS
   // A hit pins each of its lines once at allocation, and a grid's read
-  // releases that grid's lines.
+  // releases that grid's lines. A count moves by one a cycle and is only
+  // compared with zero and one, so it steps through an 8-bit XNOR
+  // linear-feedback sequence (taps 8, 6, 5, 4) from all-zero instead of
+  // counting in binary. It never passes 128, and the sequence has 255 states.
+  function automatic logic [7:0] pin_up(input logic [7:0] count);
+    return {count[6:0], ~(count[7] ^ count[5] ^ count[4] ^ count[3])};
+  endfunction
+
+  function automatic logic [7:0] pin_down(input logic [7:0] count);
+    return {~(count[0] ^ count[6] ^ count[5] ^ count[4]), count[7:1]};
+  endfunction
+
+  function automatic logic [7:0] pin_steps(input int steps);
+    pin_steps = 8'd0;
+    for (int step = 0; step < steps; step++) begin
+      pin_steps = pin_up(pin_steps);
+    end
+  endfunction
+
+  localparam logic [7:0] PIN_ONE = pin_steps(1);
+  localparam logic [7:0] PIN_MOST = pin_steps(128);
+
   logic [127:0] pin_inc;
   logic [127:0] pin_dec;
   logic         pin_zero;
@@ -357,7 +363,7 @@ module miss_unit (
   always_comb begin
     pin_zero = 1'b0;
     for (int line = 0; line < 128; line++) begin
-      if (pin_dec[line] && !pin_inc[line] && pin_count[line] == 8'd1) begin
+      if (pin_dec[line] && !pin_inc[line] && pin_count[line] == PIN_ONE) begin
         pin_zero = 1'b1;
       end
     end
@@ -369,11 +375,11 @@ module miss_unit (
         pin_count[line] <= 8'd0;
         line_pinned[line] <= 1'b0;
       end else if (pin_inc[line] && !pin_dec[line]) begin
-        pin_count[line] <= pin_count[line] + 8'd1;
+        pin_count[line] <= pin_up(pin_count[line]);
         line_pinned[line] <= 1'b1;
       end else if (pin_dec[line] && !pin_inc[line]) begin
-        pin_count[line] <= pin_count[line] - 8'd1;
-        line_pinned[line] <= pin_count[line] != 8'd1;
+        pin_count[line] <= pin_down(pin_count[line]);
+        line_pinned[line] <= pin_count[line] != PIN_ONE;
       end
     end
   end
@@ -409,15 +415,6 @@ module miss_unit (
     end
   end
 
-  // LINE ENTRIES
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < 8; tap++) begin
-      if (alloc_en[tap]) begin
-        line_entry[final_line[tap]] <= alloc_id[tap];
-      end
-    end
-  end
-
   // PREVIOUS ALLOCATE REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -442,6 +439,7 @@ module miss_unit (
   logic [8:0] entry_tile_u [ENTRIES];
   logic [8:0] entry_tile_v [ENTRIES];
   logic [1:0] entry_way [ENTRIES];
+  logic [ENTRIES-1:0] entry_open;   // allocated, tile not complete
   logic [4:0] send_ptr;
   logic [4:0] receive_ptr;
   logic [4:0] head_ptr;
@@ -450,7 +448,18 @@ module miss_unit (
   logic [3:0] alloc_count;
   logic [4:0] tail_sum;
 
+  logic [ENTRIES-1:0] alloc_opens;
+
   assign alloc_count = alloc_ok ? alloc_need : 4'd0;
+
+  always_comb begin
+    alloc_opens = '0;
+    for (int tap = 0; tap < 8; tap++) begin
+      if (alloc_en[tap]) begin
+        alloc_opens[alloc_id[tap]] = 1'b1;
+      end
+    end
+  end
   assign tail_sum = tail_ptr + 5'(alloc_count);
 
   always_ff @(posedge clk) begin
@@ -541,6 +550,19 @@ module miss_unit (
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (reset) begin
+        entry_open[entry] <= 1'b0;
+      end else if ((fill_complete[0] && fill_complete_entry[4:0] == 5'(entry))
+                   || (fill_complete[1] && fill_complete_entry[9:5] == 5'(entry))) begin
+        entry_open[entry] <= 1'b0;
+      end else if (alloc_opens[entry]) begin
+        entry_open[entry] <= 1'b1;
+      end
+    end
+  end
+
   // TABLE POINTERS
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -576,15 +598,79 @@ module miss_unit (
 
   assign stat_entries = entries_used;
 
+  // ENTRIES TO WAIT FOR
+  // A pending line has exactly one open entry, so a pending tap finds it by
+  // grid, set and way. Each grid completes its tiles in table order, so a
+  // hit waits only for its youngest entry in each grid: its last new entry
+  // there, else the youngest open entry that its pending taps found.
+  logic [ENTRIES-1:0] entry_upper;
+  logic [ENTRIES-1:0] pending_found [2];
+  logic [ENTRIES-1:0] pending_lower;
+  logic [4:0]         pending_youngest [2];
+  logic [4:0]         alloc_last [2];
+  logic [4:0]         alloc_sum [2];
+  logic [1:0]         alloc_grid;
+  logic [4:0]         load_entry [2];
+  logic [1:0]         load_wait;
+
+  always_comb begin
+    for (int grid = 0; grid < 2; grid++) begin
+      pending_found[grid] = '0;
+    end
+    for (int tap = 0; tap < 8; tap++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (lk_uniq[tap] && class_pending[tap] && entry_open[entry] && entry_grid[entry] == 1'(tap / 4)
+            && {entry_tile_v[entry][1:0], entry_tile_u[entry][1:0]} == tap_set[tap]
+            && entry_way[entry] == class_way[tap]) begin
+          pending_found[tap / 4][entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_upper[entry] = 5'(entry) >= head_ptr;
+    end
+    for (int grid = 0; grid < 2; grid++) begin
+      pending_youngest[grid] = 5'd0;
+      pending_lower = pending_found[grid] & ~entry_upper;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (pending_lower == '0 && pending_found[grid][entry]) begin
+          pending_youngest[grid] = 5'(entry);
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (pending_lower[entry]) begin
+          pending_youngest[grid] = 5'(entry);
+        end
+      end
+    end
+  end
+
+  assign alloc_grid[0] = alloc_tap[3:0] != 4'd0;
+  assign alloc_grid[1] = alloc_tap[7:4] != 4'd0;
+  assign alloc_sum[0] = tail_ptr + 5'(alloc_rank[4]) - 5'd1;
+  assign alloc_sum[1] = tail_ptr + 5'(alloc_need) - 5'd1;
+
+  always_comb begin
+    for (int grid = 0; grid < 2; grid++) begin
+      alloc_last[grid] = alloc_sum[grid] >= 5'(ENTRIES) ? alloc_sum[grid] - 5'(ENTRIES) : alloc_sum[grid];
+      load_entry[grid] = alloc_grid[grid] ? alloc_last[grid] : pending_youngest[grid];
+      load_wait[grid] = !all_hit && (alloc_grid[grid] || pending_found[grid] != '0);
+    end
+  end
+
   // SLOT STATE
-  logic [127:0]       slot_waiting;
-  logic [127:0]       slot_retry;
-  logic [ENTRIES-1:0] slot_wait [128];
-  logic [127:0]       slot_ready;
+  logic [127:0] slot_waiting;
+  logic [127:0] slot_retry;
+  logic [4:0]   wait_entry [128][2];  // youngest entry waited for, by grid
+  logic [1:0]   wait_on [128];        // still waiting for wait_entry
+  logic [127:0] slot_ready;
 
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
-      slot_ready[slot] = slot_waiting[slot] && slot_wait[slot] == '0;
+      slot_ready[slot] = slot_waiting[slot] && wait_on[slot] == 2'd0;
     end
   end
 
@@ -611,10 +697,10 @@ module miss_unit (
   endfunction
 
   logic [127:0] age_mask;
-  logic [127:0] ready_upper;
-  logic [127:0] retry_upper;
-  logic [127:0] ready_grant;
-  logic [127:0] retry_grant;
+  logic         ready_room;
+  logic [127:0] select_flags;
+  logic [127:0] select_upper;
+  logic [127:0] select_grant;
 
   always_comb begin
     for (int slot = 0; slot < 128; slot++) begin
@@ -622,10 +708,11 @@ module miss_unit (
     end
   end
 
-  assign ready_upper = slot_ready & age_mask;
-  assign retry_upper = slot_retry & age_mask;
-  assign ready_grant = ready_upper != '0 ? first_set(ready_upper) : first_set(slot_ready);
-  assign retry_grant = retry_upper != '0 ? first_set(retry_upper) : first_set(slot_retry);
+  // One select serves both: a cycle plans a ready hit whenever it can, and a
+  // retry only otherwise.
+  assign select_flags = ready_room ? slot_ready : slot_retry;
+  assign select_upper = select_flags & age_mask;
+  assign select_grant = select_upper != '0 ? first_set(select_upper) : first_set(select_flags);
 
   logic       plan_load;
   logic       plan_ready;
@@ -640,7 +727,8 @@ module miss_unit (
 
   // A ready hit is planned only when the issue queue will have room for it,
   // so that re-lookups do not circle while the queue is full.
-  assign plan_ready = plan_load && slot_ready != '0 && 3'(queue_count) + 3'(relookups_in_flight) < 3'd2;
+  assign ready_room = slot_ready != '0 && 3'(queue_count) + 3'(relookups_in_flight) < 3'd2;
+  assign plan_ready = plan_load && ready_room;
   // One retry at a time, so that a younger hit never takes the entries that
   // the oldest one is waiting for.
   assign plan_retry = plan_load && !plan_ready && retry_pending && retry_any && !retry_in_flight;
@@ -671,10 +759,10 @@ module miss_unit (
 
   always_ff @(posedge clk) begin
     if (plan_ready) begin
-      lookup_rd_slot <= encode(ready_grant);
+      lookup_rd_slot <= encode(select_grant);
       lookup_rd_kind <= KIND_READY;
     end else if (plan_retry) begin
-      lookup_rd_slot <= encode(retry_grant);
+      lookup_rd_slot <= encode(select_grant);
       lookup_rd_kind <= KIND_RETRY;
     end
   end
@@ -688,30 +776,54 @@ module miss_unit (
       end else begin
         if (mark_waiting && lk_slot == 7'(slot)) begin
           slot_waiting[slot] <= 1'b1;
-        end else if (plan_ready && ready_grant[slot]) begin
+        end else if (plan_ready && select_grant[slot]) begin
           slot_waiting[slot] <= 1'b0;
         end
         if (alloc_fail && lk_slot == 7'(slot)) begin
           slot_retry[slot] <= 1'b1;
-        end else if (plan_retry && retry_grant[slot]) begin
+        end else if (plan_retry && select_grant[slot]) begin
           slot_retry[slot] <= 1'b0;
         end
       end
     end
   end
 
-  // Completions clear their entry in every wait vector; the vector is not
-  // reset because it is read only while the slot is waiting.
+  // Each slot's entries are clocked only when the slot is marked waiting. The
+  // flags are not gated, since completions clear them. Neither is reset, because
+  // they are read only while the slot waits.
+  logic [127:0] wait_load;
+  logic [127:0] wait_clk;
+
+  always_comb begin
+    for (int slot = 0; slot < 128; slot++) begin
+      wait_load[slot] = mark_waiting && lk_slot == 7'(slot);
+    end
+  end
+
+  for (genvar slot = 0; slot < 128; slot++) begin : g_wait
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wait_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk[slot])
+    );
+
+    logic [4:0] entry [2];
+
+    always_ff @(posedge wait_clk[slot]) begin
+      entry <= load_entry;
+    end
+
+    assign wait_entry[slot] = entry;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 128; slot++) begin
-      if (mark_waiting && lk_slot == 7'(slot)) begin
-        slot_wait[slot] <= all_hit ? '0 : new_wait;
-      end else begin
-        if (fill_complete[0]) begin
-          slot_wait[slot][fill_complete_entry[4:0]] <= 1'b0;
-        end
-        if (fill_complete[1]) begin
-          slot_wait[slot][fill_complete_entry[9:5]] <= 1'b0;
+      for (int grid = 0; grid < 2; grid++) begin
+        if (wait_load[slot]) begin
+          wait_on[slot][grid] <= load_wait[grid];
+        end else if (fill_complete[grid] && fill_complete_entry[5*grid +: 5] == wait_entry[slot][grid]) begin
+          wait_on[slot][grid] <= 1'b0;
         end
       end
     end
@@ -730,20 +842,59 @@ module miss_unit (
     end
     wait_dead = 1'b0;
     for (int slot = 0; slot < 128; slot++) begin
-      if (slot_waiting[slot] && (slot_wait[slot] & ~entry_live) != '0) begin
-        wait_dead = 1'b1;
+      for (int grid = 0; grid < 2; grid++) begin
+        if (slot_waiting[slot] && wait_on[slot][grid]
+            && (!entry_open[wait_entry[slot][grid]] || entry_grid[wait_entry[slot][grid]] != 1'(grid))) begin
+          wait_dead = 1'b1;
+        end
       end
     end
     pin_wrap = 1'b0;
     for (int line = 0; line < 128; line++) begin
-      if ((pin_inc[line] && !pin_dec[line] && pin_count[line] == 8'hFF)
+      if ((pin_inc[line] && !pin_dec[line] && pin_count[line] == PIN_MOST)
           || (pin_dec[line] && !pin_inc[line] && pin_count[line] == 8'd0)) begin
         pin_wrap = 1'b1;
       end
     end
   end
 
+  // Each pending tap after the corrections finds exactly one open entry, an
+  // open entry is live, and no slot starts to wait for an entry that
+  // completes in the same cycle.
+  logic       pending_lost;
+  logic       open_dead;
+  logic       load_completing;
+  logic [4:0] open_matches;
+
+  always_comb begin
+    pending_lost = 1'b0;
+    for (int tap = 0; tap < 8; tap++) begin
+      open_matches = 5'd0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_open[entry] && entry_grid[entry] == 1'(tap / 4)
+            && {entry_tile_v[entry][1:0], entry_tile_u[entry][1:0]} == tap_set[tap]
+            && entry_way[entry] == class_way[tap]) begin
+          open_matches = open_matches + 5'd1;
+        end
+      end
+      if (mark_waiting && lk_uniq[tap] && class_pending[tap] && open_matches != 5'd1) begin
+        pending_lost = 1'b1;
+      end
+    end
+    open_dead = (entry_open & ~entry_live) != '0;
+    load_completing = 1'b0;
+    for (int grid = 0; grid < 2; grid++) begin
+      if (mark_waiting && load_wait[grid] && fill_complete[grid]
+          && fill_complete_entry[5*grid +: 5] == load_entry[grid]) begin
+        load_completing = 1'b1;
+      end
+    end
+  end
+
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !wait_dead);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !pending_lost);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !open_dead);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !load_completing);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !pin_wrap);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !lookup_ready || class_hit == 8'hFF);
   logic complete_wrong;
@@ -757,6 +908,7 @@ module miss_unit (
               || {entry_tile_v[fill_complete_entry[5*grid +: 5]][1:0], entry_tile_u[fill_complete_entry[5*grid +: 5]][1:0]}
                  != fill_complete_set[4*grid +: 4]
               || !entry_live[fill_complete_entry[5*grid +: 5]]
+              || !entry_open[fill_complete_entry[5*grid +: 5]]
               || entry_done[fill_complete_entry[5*grid +: 5]])) begin
         complete_wrong = 1'b1;
       end

@@ -178,6 +178,7 @@ module pattie_ndc (
   miss_unit u_miss_unit (
     .clk                 (clk_core),
     .reset               (reset_core),
+    .scan_en             (scan_en),
     .lk_valid            (lk_valid),
     .lk_kind             (lk_kind),
     .lk_slot             (lk_slot),
