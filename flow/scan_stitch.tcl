@@ -44,8 +44,12 @@ proc net_source {net} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
     }
-    set driver [$net getDrivingITerm]
-    if {$driver eq "NULL" || $driver eq ""} { return {none {}} }
+    # The database gave no driving pin for the clock gates' output nets, so the output pin on the net is taken.
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return {none {}} }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^ICG} $master]} {

@@ -63,10 +63,23 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   }
 }
+# The starting utilization set the outline at freeze and is judged only until then. A frozen outline neither grows
+# nor shrinks (its notch is the neighbour's), so a smaller netlist fills less of it and only the upper band holds.
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict [expr {$utilization >= $start_utilization - 0.02 && $utilization <= $start_utilization + 0.12}] utilization \
-  [format "%.1f%% of the L's core after placement and repair (start %.0f%%, band -2 to +12 points)" \
-    [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+if {[llength $die_size]} {
+  lassign $die_size frozen_width frozen_height
+  verdict [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001
+    && abs($notch_x - $frozen_width / 2) < 0.001 && abs($notch_y - $frozen_height / 2) < 0.001}] frozen_outline \
+    [format "%.3f x %.3f um with the notch from (%.3f, %.3f), frozen at %.3f x %.3f um" \
+      $width $height $notch_x $notch_y $frozen_width $frozen_height]
+  verdict [expr {$utilization <= $start_utilization + 0.12}] utilization \
+    [format "%.1f%% of the frozen L's core after placement and repair (upper band %.0f%%)" \
+      [expr {100 * $utilization}] [expr {100 * ($start_utilization + 0.12)}]]
+} else {
+  verdict [expr {$utilization >= $start_utilization - 0.02 && $utilization <= $start_utilization + 0.12}] utilization \
+    [format "%.1f%% of the L's core after placement and repair (start %.0f%%, band -2 to +12 points)" \
+      [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+}
 verdict [expr {$slvt <= 0.32 * $logic}] threshold_mix [format "SLVT %d of %d cells (%.1f%%, limit 32%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 
 # MACROS
