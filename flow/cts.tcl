@@ -132,6 +132,9 @@ constrain_built_tree
 estimate_parasitics -placement
 report_stage tree
 set_repair_effort
+# The fan-out limit of placement holds here too, or the setup repair can take buffers out of the scan_en tree where
+# it reaches the clock gates, which are clocked ahead of their flip-flops.
+set_max_fanout $scan_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
