@@ -676,6 +676,72 @@ any of 24 entries and its read for the request address, and its width is
 set by the tile address. The issue queue and fill sequencer together are
 under 1,000 cells.
 
+Two attempts were built. The first kept every wait entry as a plain
+register with a hold multiplexer. The second, which release 1.1 keeps,
+clocks each slot's two entries through a clock gate enabled when the slot is
+marked waiting. The breakdown of each comes from ``make miss-breakdown`` on
+its unit synthesis (the second at commit 2c1161d), the flat figures from the
+flow's synthesis, and the placed figures from the flow's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - 1.0.1
+     - first attempt
+     - release 1.1
+     - saving
+   * - wait vectors and entries of pending lines
+     - 16,970
+     - 9,334
+     - 6,591
+     - 10,379
+   * - oldest-first selects with the slot flags
+     - 6,215
+     - 4,297
+     - 4,243
+     - 1,972
+   * - pin counts
+     - 8,510
+     - 5,512
+     - 5,597
+     - 2,913
+   * - LRU ages, request table, allocate stage, fill sequencer, issue queue
+     - 9,564
+     - 9,332
+     - 9,248
+     - 316
+   * - miss unit, unit synthesis
+     - 41,260
+     - 28,475
+     - 25,679
+     - 15,581
+   * - whole block, flat synthesis
+     - 87,873
+     - 76,095
+     - 72,130
+     - 15,743
+   * - whole block, placed cells
+     - 105,939
+     - 91,123
+     - 89,366
+     - 16,573
+   * - whole block, placed cell area (um2)
+     - 14,212
+     - 12,375
+     - 12,290
+     - 1,922
+
+The first attempt saved 11,778 cells in the flat synthesis and missed the
+target of 14,300. Its wait entries kept 8,833 cells against the estimate of
+4,300: each of the 1,280 entry flip-flops took a hold multiplexer and an
+inverter for its output. With the clock gates the entries lose both, for 128
+gates, and release 1.1 saves 15,743 cells in the flat synthesis, 16,573
+placed cells and 1,922 um2 of placed cell area, which meets the target. The
+shared select saved less than estimated, as review finding K5 expected, and
+the pin counters more. The trial figures of the first attempt came from an
+uncommitted build of the same plan with the hold multiplexers in place.
+
 The last layout placed 107,368 cells from 89,674 synthesized, 20% more
 (sign-off figures of runs record signoff_3). Placement and repair add the clock tree, hold and
 repair buffers (12,276 buffers in that layout), the scan-enable tree and
@@ -770,6 +836,20 @@ VDD pads sit at (16.5, 16.5), (16.5, 116.5), (66.5, 66.5), (66.5, 166.5),
 and (266.5, 16.5) um. A row or column of pads never crosses the notch edges
 at x = 141.696 um and y = 95.040 um. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test.
+
+The 54% is the starting utilization from which the outline was set, and it
+stands met at the freeze. The outline never grows after the freeze, and since
+its notch is the neighbour's it does not shrink either. A smaller netlist
+therefore fills less of it. After the freeze the floorplan check judges that
+the outline is the frozen one and that the utilization stays under its upper
+band (66%), and it reports the utilization. The lower band of 52% applies
+before the freeze only. Release 1.1's miss unit places at 50.1% of the frozen
+core (layout of commit 2c1161d). Nothing is added to fill the outline. The
+3:2 L with its quarter notch that would hold the release 1.1 netlist at 54%
+(10,797 um2 of cells after the scan swap and 7,736 um2 of macros, 34,320 um2
+of core) would measure 266.976 x 181.440 um with the notch from
+(133.488, 90.720) um. This is computed with the floorplan's own sizing rule,
+not laid out.
 
 Power
 -----
