@@ -65,29 +65,52 @@ for seed in $seeds; do
   sed -n '/^hits accepted/,/^weight reloads/p' "$log" | sed 's/^/  /'
 done
 
-# BROKEN COPY
-# One miss-unit constant is changed in a copy of the current design, and the comparison must stop on it.
-if [ -n "$break_expression" ]; then
-  log=$out/broken.log
-  mkdir -p "$out/broken"
-  sed "$break_expression" "$out/new/miss_unit.sv" > "$out/broken/miss_unit.sv"
-  if cmp -s "$out/new/miss_unit.sv" "$out/broken/miss_unit.sv"; then
-    echo "FAIL broken copy: '$break_expression' changes nothing in miss_unit.sv"
-    failed=$((failed + 1))
+# DIRECTED TRAFFIC
+log=$out/directed.log
+$SIM $shared $reference $current "$here/lockstep_top.sv" model/ndc_model_pkg.sv "$here/directed_tb.sv" \
+  --top lockstep_directed_tb > "$log" 2>&1
+check_run "directed traffic" "$log" $? "DIRECTED DONE"
+grep -E '^(directed traffic:|reached:)' "$log" | sed 's/^/  /'
+
+# BROKEN COPIES
+# Each expression, separated by ' ;; ', changes a copy of the current miss unit. The copy runs the directed
+# traffic, then random seed 1 for 40,000 cycles, and the comparison must stop on one of them.
+number=0
+while [ -n "$break_expression" ]; do
+  expression=${break_expression%% ;; *}
+  if [ "$expression" = "$break_expression" ]; then
+    break_expression=
   else
-    broken=$(grep -v '/miss_unit\.sv$' "$out/new/files.f")
-    $SIM $shared $reference $broken "$out/broken/miss_unit.sv" "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
+    break_expression=${break_expression#* ;; }
+  fi
+  number=$((number + 1))
+  copy=$out/broken_$number
+  mkdir -p "$copy"
+  sed "$expression" "$out/new/miss_unit.sv" > "$copy/miss_unit.sv"
+  if cmp -s "$out/new/miss_unit.sv" "$copy/miss_unit.sv"; then
+    echo "FAIL broken copy $number: '$expression' changes nothing in miss_unit.sv"
+    failed=$((failed + 1))
+    continue
+  fi
+  broken=$(grep -v '/miss_unit\.sv$' "$out/new/files.f")
+  $SIM $shared $reference $broken "$copy/miss_unit.sv" "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
+    "$here/directed_tb.sv" --top lockstep_directed_tb > "$copy/directed.log" 2>&1
+  status=$?
+  log=$copy/directed.log
+  if ! grep -q '^LOCKSTEP MISMATCH' "$log"; then
+    log=$copy/random.log
+    $SIM $shared $reference $broken "$copy/miss_unit.sv" "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
       "$here/random_tb.sv" --top lockstep_random_tb +seed=1 +cycles=40000 > "$log" 2>&1
     status=$?
-    if [ $status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' "$log"; then
-      echo "PASS broken copy rejected: $(grep -m1 '^LOCKSTEP MISMATCH' "$log")"
-      passed=$((passed + 1))
-    else
-      echo "FAIL broken copy: the comparison did not stop on it (exit $status), see $log"
-      failed=$((failed + 1))
-    fi
   fi
-fi
+  if [ $status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' "$log"; then
+    echo "PASS broken copy $number rejected ($(basename "$log" .log)): $(grep -m1 '^LOCKSTEP MISMATCH' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL broken copy $number: '$expression' passed the directed and random traffic (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+done
 
 echo "LOCKSTEP $passed passed, $failed failed in $(( $(date +%s) - started )) s"
 [ "$failed" -eq 0 ]
