@@ -11,6 +11,23 @@ LOCKSTEP_BREAK := s/credits <= 2'd2;/credits <= 2'd1;/ ;; \
   s/pending_lower = pending_found\[grid\] \& ~entry_upper;/pending_lower = '0;/ ;; \
   s/if (lk_uniq\[tap\] \&\& class_pending\[tap\] \&\& entry_open/if (lk_uniq[tap] \&\& lk_pending[tap] \&\& entry_open/
 
+# The faults found by the design review and the pipeline model: open flags kept through a reset (K1), the last
+# new entry without its wrap at 24 (K2), and the pending-entry search without the open flag.
+LOCKSTEP_BREAK += ;; /if (reset) begin/{n;s/entry_open\[entry\] <= 1'b0;/entry_open[entry] <= entry_open[entry];/} ;; \
+  s/alloc_sum\[grid\] >= 5'(ENTRIES) ? alloc_sum\[grid\] - 5'(ENTRIES) : alloc_sum\[grid\]/alloc_sum[grid]/ ;; \
+  s/class_pending\[tap\] \&\& entry_open\[entry\] \&\& entry_grid/class_pending[tap] \&\& entry_grid/
+
+# Survivors of the sign-off mutants check on the locked bench, first landing of the release 1.1 RTL (default draw,
+# numbers as in its mutants.csv): 2 the completion compare of the previous cycle stuck at 0, 21 the completion of
+# grid 0 inverted where it closes an entry, 25 bit 4 inverted in the test for no pending entry below the head,
+# 97 the completion of grid 1 inverted where it clears a wait flag. Seed 2 draw: 29 bit 0 of the lookup's slot
+# stuck at 0 where a slot's wait entries are loaded.
+LOCKSTEP_BREAK += ;; coord_tag.sv:s/lk_done_set_eq\[tap\] <= look_set\[4\*tap +: 4\] == fill_complete_set\[4\*(tap\/4) +: 4\];/lk_done_set_eq[tap] <= 1'b0;/ ;; \
+  /entry_open\[entry\] <= 1'b0;/{n;s/(fill_complete\[0\] \&\& fill_complete_entry/(!fill_complete[0] \&\& fill_complete_entry/} ;; \
+  s/if (pending_lower == '0 \&\& pending_found/if ((pending_lower ^ 24'h000010) == '0 \&\& pending_found/ ;; \
+  s/end else if (fill_complete\[grid\] \&\& fill_complete_entry\[5\*grid +: 5\] == wait_entry/end else if ((grid == 1 ? !fill_complete[grid] : fill_complete[grid]) \&\& fill_complete_entry[5*grid +: 5] == wait_entry/ ;; \
+  s/wait_load\[slot\] = mark_waiting \&\& lk_slot == 7'(slot);/wait_load[slot] = mark_waiting \&\& {lk_slot[6:1], 1'b0} == 7'(slot);/
+
 # lockstep_run NAME,TESTS,SEEDS,CYCLES runs the bench tests (all: every test that design.json lists), one random
 # run of CYCLES core cycles a seed and the directed traffic, then the broken copies.
 lockstep_run = SIM="$(SIM)" LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) LOCKSTEP_TESTS="$(2)" LOCKSTEP_SEEDS="$(3)" \

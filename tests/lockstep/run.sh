@@ -73,8 +73,9 @@ check_run "directed traffic" "$log" $? "DIRECTED DONE"
 grep -E '^(directed traffic:|reached:)' "$log" | sed 's/^/  /'
 
 # BROKEN COPIES
-# Each expression, separated by ' ;; ', changes a copy of the current miss unit. The copy runs the directed
-# traffic, then random seed 1 for 40,000 cycles, and the comparison must stop on one of them.
+# Each expression, separated by ' ;; ', changes a copy of the current miss unit, or of the RTL file that it names
+# before a colon (coord_tag.sv:s/.../.../). The copy runs the directed traffic, then random seeds 1 and 3 for
+# 40,000 cycles each, and the comparison must stop on one of them.
 number=0
 while [ -n "$break_expression" ]; do
   expression=${break_expression%% ;; *}
@@ -86,23 +87,36 @@ while [ -n "$break_expression" ]; do
   number=$((number + 1))
   copy=$out/broken_$number
   mkdir -p "$copy"
-  sed "$expression" "$out/new/miss_unit.sv" > "$copy/miss_unit.sv"
-  if cmp -s "$out/new/miss_unit.sv" "$copy/miss_unit.sv"; then
-    echo "FAIL broken copy $number: '$expression' changes nothing in miss_unit.sv"
+  target=miss_unit.sv
+  if [[ $expression =~ ^([a-z_]+\.sv):(.*)$ ]]; then
+    target=${BASH_REMATCH[1]}
+    expression=${BASH_REMATCH[2]}
+  fi
+  if [ ! -f "$out/new/$target" ]; then
+    echo "FAIL broken copy $number: no file $target in the current design"
     failed=$((failed + 1))
     continue
   fi
-  broken=$(grep -v '/miss_unit\.sv$' "$out/new/files.f")
-  $SIM $shared $reference $broken "$copy/miss_unit.sv" "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
+  sed "$expression" "$out/new/$target" > "$copy/$target"
+  if cmp -s "$out/new/$target" "$copy/$target"; then
+    echo "FAIL broken copy $number: '$expression' changes nothing in $target"
+    failed=$((failed + 1))
+    continue
+  fi
+  broken="$(grep -v "/$target\$" "$out/new/files.f") $copy/$target"
+  $SIM $shared $reference $broken "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
     "$here/directed_tb.sv" --top lockstep_directed_tb > "$copy/directed.log" 2>&1
   status=$?
   log=$copy/directed.log
-  if ! grep -q '^LOCKSTEP MISMATCH' "$log"; then
-    log=$copy/random.log
-    $SIM $shared $reference $broken "$copy/miss_unit.sv" "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
-      "$here/random_tb.sv" --top lockstep_random_tb +seed=1 +cycles=40000 > "$log" 2>&1
+  for seed in 1 3; do
+    if grep -q '^LOCKSTEP MISMATCH' "$log"; then
+      break
+    fi
+    log=$copy/random_$seed.log
+    $SIM $shared $reference $broken "$here/lockstep_top.sv" model/ndc_model_pkg.sv \
+      "$here/random_tb.sv" --top lockstep_random_tb +seed=$seed +cycles=40000 > "$log" 2>&1
     status=$?
-  fi
+  done
   if [ $status -ne 0 ] && grep -q '^LOCKSTEP MISMATCH' "$log"; then
     echo "PASS broken copy $number rejected ($(basename "$log" .log)): $(grep -m1 '^LOCKSTEP MISMATCH' "$log")"
     passed=$((passed + 1))
