@@ -152,12 +152,12 @@ Checks
 Results
 -------
 
-The table gives ``make model`` on commit e763438 (release 1.1 tables in the
-pipeline model, the message model unchanged), two threads a model checker
-on three cores. The release 1.0.1 pipeline model had given 3,036,660 states
-in 109 s. The new model has 44% more states. They come from the entry number
-that a slot keeps after its flag clears, which the release 1.0.1 tables do
-not hold.
+The table gives ``make model`` on the model files of commit 087b8cb (release
+1.1 tables in the pipeline model, the message model unchanged), two threads
+a model checker on three cores. The release 1.0.1 pipeline model had given
+3,036,660 states in 109 s. The new model has 44% more states. They come from
+the entry number that a slot keeps after its flag clears, which the release
+1.0.1 tables do not hold.
 
 .. list-table::
    :header-rows: 1
