@@ -52,10 +52,11 @@ set bump_size 16.0
 set tap_distance 25
 
 # PLACEMENT
-# The target density sits just above the starting utilization. At 0.62, with the timing-driven placer alone, the
-# south strip under the bank block packed tighter than its horizontal tracks allowed and global routing overflowed
-# by 18 tracks; routability-driven placement and 0.55 left none.
-set place_density 0.55
+# The target density sits just above the utilization. At 0.62, with the timing-driven placer alone, the south strip
+# under the bank block packed tighter than its horizontal tracks allowed and global routing overflowed by 18 tracks;
+# routability-driven placement and 0.55 left none. The smaller miss unit of release 1.1 fills 50% of the frozen
+# core, and at 0.55 its cells packed into that strip again (4 tracks over after repair, 2 at 0.52); 0.50 left none.
+set place_density 0.50
 set signal_layers M2-M7
 set clock_layers M4-M7
 
