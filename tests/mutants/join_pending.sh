@@ -9,9 +9,10 @@ failed=0
 rm -rf "$out"
 mkdir -p "$out/src"
 cp "$cases"/*.sv "$cases"/join_pending.sby "$out/src/"
-for name in tag_array coord_tag miss_unit; do
+for name in clock_gate tag_array coord_tag miss_unit; do
   cp "$root/rtl/$name.sv" "$out/src/"
 done
+cp "$root/tb/cells/ICGx1_ASAP7_75t_L.sv" "$out/src/"
 
 # BAD INPUT COPY
 # Without the join correction a tile taken by one allocate is taken again by

@@ -69,6 +69,11 @@ module join_pending_check (
   logic [4:0]    stat_entries;
   logic          fill_error;
 
+  // FUNCTIONAL MODE
+  logic          scan_en;
+
+  assign scan_en = 1'b0;
+
   // ENVIRONMENT
   // The core reset is high in the first step. A tile completes only while
   // its line is pending, which is the order of the fill sequencer, and every
