@@ -9,9 +9,10 @@ failed=0
 rm -rf "$out"
 mkdir -p "$out/src"
 cp "$cases"/*.sv "$cases"/feat_slot.sby "$out/src/"
-for name in latent_cache interp; do
+for name in clock_gate latent_cache interp; do
   cp "$root/rtl/$name.sv" "$out/src/"
 done
+cp "$root/tb/cells/ICGx1_ASAP7_75t_L.sv" "$out/src/"
 
 # ISSUE QUEUE
 # The reason for a push into the bank read queue is made free, which leaves the queue, the

@@ -74,6 +74,7 @@ module feat_slot_miter #(
   miss_unit u_miss_unit (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .lk_valid            (lk_valid),
     .lk_kind             (lk_kind),
     .lk_slot             (lk_slot),
