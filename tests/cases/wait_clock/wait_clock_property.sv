@@ -37,6 +37,24 @@ module wait_clock_property (
     end
   end
 
+  // MUTANT FLAGS
+  // The flags as the mutant clears them, with its own entries in the compare.
+  logic [1:0] mutant_wait_on;
+
+  always_ff @(posedge clk) begin
+    for (int grid = 0; grid < 2; grid++) begin
+      if (wait_load) begin
+        mutant_wait_on[grid] <= load_wait[grid];
+      end else if (fill_complete[grid] && fill_complete_entry[5*grid +: 5] == mutant_entry[5*grid +: 5]) begin
+        mutant_wait_on[grid] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    assert (mutant_wait_on == wait_on);
+  end
+
   // REACHED
   logic [1:0] clearing;
   logic       loaded = 1'b0;
