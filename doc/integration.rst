@@ -4,10 +4,10 @@ Integration notes
 The block is one flat hard macro, ``pattie_ndc``, drawn as an L of
 283.392 x 190.080 um less its north-east quarter. The notch corner is at
 (141.696, 95.040) um and belongs to the neighbouring block. These notes give
-what the cluster top needs from the views. The figures come from the fifth
-sign-off run (signoff_5, ``runs/release_1_0_1.rst``), from a clean checkout
-of commit e2e3e96. The layout is that of the fourth run
-(``runs/signoff_4.rst``), and every view but the GDS reads the same.
+what the cluster top needs from the views. The figures come from the sixth
+sign-off run (signoff_6, ``runs/release_1_1.rst``), ``make signoff`` from a
+clean checkout of commit 43bb130, which carries the release 1.1 miss unit
+and its layout (``runs/route_5.rst``).
 
 Views
 -----
@@ -64,7 +64,7 @@ which the top lands its bumps. Signal pins lie on their planned edges (Pins
 below), and the supply pins are the M9 strap pieces under each pad.
 
 The netlist contains the scan chains and leaves out the fillers, decap cells
-and the 3,943 taps (``TAPCELL_ASAP7_75t_L``). None of them has a signal pin,
+and the 3,957 physical-only cells, taps (``TAPCELL_ASAP7_75t_L``) among them. None of them has a signal pin,
 and the top's timing, simulation and equivalence need none of them. The GDS
 keeps them, so a top LVS run against this netlist must take them as
 physical-only cells.
@@ -90,11 +90,11 @@ maximum over the registers, at zero input slew):
      - SS
      - FF
    * - ``clk_core``
-     - 183.5 to 277.9 ps
-     - 116.2 to 167.9 ps
+     - 237.2 to 263.6 ps
+     - 147.5 to 167.5 ps
    * - ``clk_reg``
-     - 45.7 to 49.2 ps
-     - 29.1 to 31.5 ps
+     - 50.7 to 53.9 ps
+     - 31.7 to 33.8 ps
 
 The layout tool leaves the exceptions between the two clocks out of the
 models, which can only make them tighter. The mode constraints are written in
@@ -126,9 +126,11 @@ use, and writes what each read found to ``views_check.log`` in the views
 folder. A read fails on an error, on a finding of its own, on a warning that
 names a view file (a Liberty, LEF or SPEF line that could not be read) and on
 a constraint that matches nothing, the same messages that fail a flow stage.
-The figures below are from the views of the final layout that the fifth
+The figures below are from the views of the final layout that the sixth
 sign-off run judged, written and read by that run's ``make signoff`` (commit
-e2e3e96).
+43bb130). The read-back stopped at the shift mode's constraints (below), so
+the reads after it (shift at FF, activity, layout and drop data) were run by
+hand on the same views with the same commands, and passed.
 
 .. list-table::
    :header-rows: 1
@@ -145,34 +147,35 @@ e2e3e96).
    * - netlist
      - layout tool: read and linked with the cell and macro LEFs, ports
        compared with the abstract's pins
-     - 105,939 cells and 11 macros, no filler or tap, 572 ports equal to the
+     - 90,092 cells and 11 macros, no filler or tap, 572 ports equal to the
        abstract's pins in name and direction
    * - timing models
      - timer: each model under a wrapper top with both clocks on its ports,
        zero port delays, clock latency and ``report_checks``
-     - clock latency 257.7 to 290.6 ps (``clk_core``) and 50.7 to 53.6 ps
-       (``clk_reg``) at SS, 157.7 to 184.6 ps and 31.7 to 33.7 ps at FF;
-       setup slack 520.1 ps at SS and 712.8 ps at FF, hold slack 50.1 ps at
-       SS and 23.5 ps at FF, all at the ports
+     - clock latency 237.2 to 263.6 ps (``clk_core``) and 50.7 to 53.9 ps
+       (``clk_reg``) at SS, 147.5 to 167.5 ps and 31.7 to 33.8 ps at FF;
+       setup slack 489.6 ps at SS and 698.9 ps at FF, hold slack 43.2 ps at
+       SS and 24.9 ps at FF, all at the ports
    * - netlist, parasitics and mode constraints
      - timer: netlist linked, SPEF, each mode's SDC, ``check_setup -verbose``
        and ``report_checks`` at SS and FF
-     - every loaded net annotated (17 unused adder outputs, which drive
-       nothing, have no parasitics);
-       ``check_setup`` clean in both modes; slack in the table below
+     - every loaded net annotated (273 unused adder outputs, which drive
+       nothing, have no parasitics); ``check_setup`` clean in the functional
+       mode and 1,280 unconstrained endpoints in the shift mode (below);
+       slack in the table below
    * - activity
      - layout tool: netlist at SS with the functional SDC and the SPEF, the
        VCD with its scope, ``report_power``
      - the window 22,913.486 to 25,403.006 ns, as sign-off's power check
-       read it; 451,872 pins get activity from the dump and none is left
-       without; 53.5 mW at SS with the macros' Liberty power alone, where
-       sign-off found 75.6 mW with the specification's macro figures added
+       read it; 381,148 pins get activity from the dump and none is left
+       without; 48.7 mW at SS with the macros' Liberty power alone, where
+       sign-off found 70.9 mW with the specification's macro figures added
    * - layout and drop data
      - KLayout, and the voltage files read by Python
-     - one top cell, ``pattie_ndc``, of 283.392 x 190.080 um and 204 cells,
-       180 standard cells equal to their library layout and the three SRAM
-       macro cells empty; 543,536 nodes a rail, worst drop 13.29 mV (2.11%) on VDD
-       and 9.40 mV (1.49%) on VSS
+     - one top cell, ``pattie_ndc``, of 283.392 x 190.080 um and 201 cells,
+       177 standard cells equal to their library layout and the three SRAM
+       macro cells empty; 590,200 nodes a rail, worst drop 12.35 mV (1.96%)
+       on VDD and 10.51 mV (1.67%) on VSS
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +186,44 @@ e2e3e96).
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 18.7 ps
-     - 10.5 ps
-     - 197.6 ps
-     - 11.7 ps
-   * - shift
-     - 4,485.9 ps
-     - 12.3 ps
-     - 4,682.1 ps
-     - 12.6 ps
+     - 13.8 ps
+     - 2.9 ps
+     - 182.8 ps
+     - 11.1 ps
+   * - shift, case value on the scan flip-flops' ``SE`` pins (below)
+     - 4,506.7 ps
+     - 3.9 ps
+     - not read
+     - not read
 
 No TNS is negative. These slacks come from the flow's own extraction, which
 sign-off replaces with its own (its worst functional setup slack was
-16.1 ps and its worst hold slack 13.1 ps). The constraints here have no
+17.3 ps and its worst hold slack 13.0 ps).
+
+The shift mode's constraints set ``scan_en`` to 1 by case analysis. Release
+1.1 added 128 clock gates in the miss unit, whose ``SE`` pins take
+``scan_en``. With ``SE`` constant, the timer of this read-back resolves the
+clock gate cell's conditional arcs from ``CLK`` to ``GCLK``, which the kit's
+Liberty gives for the falling edge only, and disables the cell's default
+arc, so no rising clock edge reaches the 1,280 wait-entry flip-flops behind
+the gates. Their scan inputs and those that they feed read as 1,280
+unconstrained endpoints, and ``make views-check`` fails there. Sign-off's
+own timing and the layout tool clock these flip-flops in the shift mode,
+and the scan shift check shifted all 16 chains through them. A top that
+times the block with this timer in the shift mode must set the case value
+on the scan flip-flops' ``SE`` pins instead of on ``scan_en``:
+
+.. code-block:: tcl
+
+   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+
+With that line in place of the port's case value, the read-back's timer at
+SS with the parasitics found ``check_setup`` clean, setup slack of 4,506.7 ps
+and hold slack of 3.9 ps (``scan_in[0]`` to a pin count's scan input, with
+no driving cell on the port), and 37.3 ps or more at the gated flip-flops'
+scan inputs. It was run once by hand and is not part of ``make
+views-check``. The block's own shift constraints keep the port's case value
+until the next sign-off, which is open. The constraints here have no
 driving cell on the ports, which is why hold at SS reads lower than in
 sign-off.
 
@@ -239,14 +267,14 @@ Clocks
      - mean arrival at the registers, FF
    * - ``clk_core``
      - 943 ps
-     - 306 ps
-     - 186 ps
+     - 282 ps
+     - 173 ps
    * - ``clk_reg``
      - 5 ns
-     - 67 ps
+     - 66 ps
      - 40 ps
 
-The port registers of ``clk_core`` lie within 7.6 ps of the mean arrival.
+The port registers of ``clk_core`` lie within 7.3 ps of the mean arrival.
 The timing models carry these latencies, so the top's tree should balance the
 block's clock pins against its own registers with them. The two clocks are
 asynchronous to each other; the register port crosses with a handshake
@@ -322,14 +350,15 @@ dropped. The two may be asserted in any order or together.
 Power
 -----
 
-Power on the power-virus window is 75.6 mW at SS: 42.3 mW in the macros,
-5.7 mW in the clock tree and 3.0 mW of leakage. The block's own static drop
-at that power is 13.3 mV (2.11%) on VDD and 9.4 mV (1.49%) on VSS, measured
+Power on the power-virus window is 70.9 mW at SS: 42.4 mW in the macros,
+5.0 mW in the clock tree and 2.9 mW of leakage. The block's own static drop
+at that power is 12.4 mV (1.96%) on VDD and 10.5 mV (1.67%) on VSS, measured
 from its pads; the worst VDD point is the record buffer's supply pin in the
-north-west corner. The limit of 3% at 1.25 times the virus power holds for
+north-west corner, and the worst VSS point a clock buffer of the west arm at
+(45.8, 140.4) um. The limit of 3% at 1.25 times the virus power holds for
 the block and the top together. At the virus power that is 2.4% (15.1 mV),
-of which the block takes at most 13.3 mV, so the top's drop from the bumps
-to the pads must stay under 1.8 mV on VDD and 5.7 mV on VSS at the virus
+of which the block takes at most 12.4 mV, so the top's drop from the bumps
+to the pads must stay under 2.7 mV on VDD and 4.6 mV on VSS at the virus
 power. Both figures rest on typical-only SRAM models and the specification's
 macro power, which sign-off adds to the macros' Liberty power, so they are
 estimates.
@@ -337,9 +366,9 @@ estimates.
 Test
 ----
 
-Sixteen scan chains of 847 or 848 flip-flops run from ``scan_in[i]`` to
-``scan_out[i]`` with ``scan_en`` as shift enable. Chains 0 to 4 and 15 return
-their pattern as it went in, and chains 5 to 14 return it inverted, because
+Sixteen scan chains of 712 or 713 flip-flops run from ``scan_in[i]`` to
+``scan_out[i]`` with ``scan_en`` as shift enable. Chains 13 and 14 return
+their pattern as it went in, and the other chains return it inverted, because
 ASAP7's scan flip-flop has only an inverted output and those chains hold an
 odd number of inversions. In shift mode both clocks run at 10 ns, and the 84
 ``clk_reg`` flip-flops follow the ``clk_core`` part of chain 15 behind a
