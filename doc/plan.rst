@@ -473,8 +473,9 @@ Cells by unit
 
 We first estimated about 50,000 cells for the whole block, with no figure
 for each unit. The table gives each unit synthesized alone with the settings
-of the flat run (``make unit-sizes``, unit synthesis of e01e5b5). A unit's
-cells include its macros and clock gates.
+of the flat run (``make unit-sizes``): release 1.0.1 (unit synthesis of
+e01e5b5) and release 1.1 (unit synthesis of 2c1161d), where only the miss
+unit changed. A unit's cells include its macros and clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -482,9 +483,12 @@ cells include its macros and clock gates.
    * - unit
      - cells
      - registers
-   * - ``miss_unit``
+   * - ``miss_unit``, release 1.0.1
      - 41,260
      - 6,281
+   * - ``miss_unit``, release 1.1
+     - 25,679
+     - 4,129
    * - ``coord_tag`` with both ``tag_array``
      - 16,629
      - 2,701
@@ -512,20 +516,28 @@ cells include its macros and clock gates.
    * - ``reset_sync``, three instances
      - 15
      - 6
-   * - sum of the units
+   * - sum of the units, 1.0.1
      - 84,904
      - 13,558
-   * - whole block, flat synthesis of the same RTL
+   * - whole block, flat synthesis of the same RTL, 1.0.1
      - 87,873
      - 13,558
+   * - sum of the units, 1.1
+     - 69,323
+     - 11,406
+   * - whole block, flat synthesis, 1.1
+     - 72,130
+     - 11,406
    * - whole block, first estimate
      - about 50,000
      -
 
-The units sum to 2,969 cells (3.4%) fewer than the flat run. Registers agree
-unit by unit, so the difference lies in how the logic is mapped. The whole
-block synthesizes to 1.76 times the first estimate, and the miss unit alone
-holds 47% of it. Four units hold 92% of the cells:
+In 1.0.1 the units summed to 2,969 cells (3.4%) fewer than the flat run,
+and in 1.1 to 2,807 fewer. Registers agree unit by unit, so the difference
+lies in how the logic is mapped. Release 1.0.1 synthesized to 1.76 times the
+first estimate, and its miss unit alone held 47% of it; release 1.1
+synthesizes to 1.44 times the estimate, with 37% in the miss unit. In 1.0.1
+four units held 92% of the cells:
 
 - ``miss_unit`` keeps a 24-bit wait vector for each of the 128 slots (3,072
   flip-flops), loaded at allocation and cleared by up to two completions a
