@@ -158,6 +158,37 @@ Hold at FF fell by 0.03 ps, on a register-file path outside the miss unit.
 The utilization fell because the frozen outline now holds a smaller
 netlist; nothing was added to fill it (plan, Frozen outline).
 
+DRC draws
+---------
+
+Besides the command's own draw in both runs, the review draws of seeds 2 to
+5 ran on the GDS of signoff_6 with ``signoff run --only drc --seed N``, each
+with its own ``--out`` and ``-j 2``, four side by side after the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - stock markers, not judged
+   * - default (signoff_6 and release_1_1)
+     - PASS, 0 judged
+     - 90,943
+   * - seed 2
+     - PASS, 0 judged
+     - 89,800
+   * - seed 3
+     - PASS, 0 judged
+     - 89,407
+   * - seed 4
+     - PASS, 0 judged
+     - 88,508
+   * - seed 5
+     - PASS, 0 judged
+     - 89,169
+
+Each draw checks 116 of the die's 580 windows.
+
 Equal function and mutants
 --------------------------
 
@@ -211,4 +242,3 @@ Open
   integration notes give the case value on the flip-flops' ``SE`` pins that
   a top must use with that timer; the block's shift constraints should take
   it, which needs a new sign-off.
-- DRC_SEEDS

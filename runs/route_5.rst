@@ -138,4 +138,4 @@ Not checked here
 
 The placement-stage drop analysis was not calibrated again on this layout;
 the gap to sign-off is the one measured on the route_4 layout. DRC on seeds
-2 to 5 was not run on this layout (release record, Open).
+2 to 5 passed on this layout (release record, DRC draws).
