@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 recovers the miss unit's area and power at the frozen outline.
-It is the commit of the main branch that adds this record. Its figures come
+It is the commit of the main branch that completes this record. Its figures come
 from ``make signoff RECORD=--record`` in a fresh clone of commit 43bb130,
 cloned beside the locked limits, testbench and reference model so that
 ``lock`` compared all seven locked files, with an empty build folder and an
