@@ -178,17 +178,21 @@ LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
 
 # HAND-OFF VIEWS
 # Every view comes from the final layout, and the drop data from the whole sign-off run of that same layout. The
-# timing views are written in one session a corner, from copies of the mode constraints without the driving cell.
+# timing models are written in one session a corner, from a copy of the functional constraints without the driving
+# cell. The mode constraints keep it, as sign-off reads them.
 VIEWS ?= $(BUILD)/views
 VIEWS_SIGNOFF ?= build/signoff/$(TOP)
 view_command = VIEWS=$(VIEWS) $(call pnr_command,flow/views.tcl)
 
 .PHONY: ir activity views-check views-check-cases
 
-sdc:
+sdc: final
 	@mkdir -p $(VIEWS)
 	sed '/set_driving_cell/d' constraints/common.sdc > $(VIEWS)/common.sdc
-	for mode in func shift; do sed 's#constraints/common.sdc#$(VIEWS)/common.sdc#' constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc; done
+	sed 's#constraints/common.sdc#$(VIEWS)/common.sdc#' constraints/func.sdc > $(VIEWS)/func.sdc
+	CORNER=SS VIEW=constraints $(view_command) > $(VIEWS)/constraints.log 2>&1 || { tail -20 $(VIEWS)/constraints.log; exit 1; }
+	@if grep -E '$(PNR_LOG_ERRORS)' $(VIEWS)/constraints.log; then echo "sdc: FAIL on the messages above"; exit 1; fi
+	@grep '^VIEWS' $(VIEWS)/constraints.log
 
 lef netlist &: final
 	@mkdir -p $(VIEWS)
@@ -216,7 +220,7 @@ activity: final
 
 views: gds lef netlist liberty spef sdc ir activity
 	cp $(BUILD)/final/$(TOP).gds $(VIEWS)/
-	rm -f $(VIEWS)/common.sdc $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/$(TOP).box.lef
+	rm -f $(VIEWS)/common.sdc $(VIEWS)/func.sdc $(VIEWS)/$(TOP).box.lef
 	ls -l $(VIEWS)
 
 # READ-BACK
@@ -251,7 +255,8 @@ views-check:
 	  --cells $(CELL_GDS) --macros fakeram_256x64 fakeram7_64x256 fakeregfile_128x64)
 	@echo "views-check: PASS, see $(VIEWS)/views_check.log"
 
-# Each case spoils one view with a sed script, and the read-back must reject the item that the case is named after.
+# Each case spoils one view with a sed script, the abstract (lef_*) or the shift constraints (shift_*), and the
+# read-back must reject the item that the case is named after.
 views-check-cases:
 	@mkdir -p $(VIEWS_CHECK)/cases
 	@for case in tests/cases/views/lef_*.sed; do \
@@ -259,6 +264,15 @@ views-check-cases:
 	  sed -f $$case $(VIEWS)/$(TOP).lef > $(VIEWS_CHECK)/cases/$$item.lef; \
 	  VIEWS=$(VIEWS) BUMPS=$(BUILD)/floorplan/bumps.csv LEF=$(VIEWS_CHECK)/cases/$$item.lef $(PNR) scripts/views_read_layout.tcl \
 	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^READ FAIL.* $$item[ ,]" $$log; then \
+	    echo "views-check-cases: $$case rejected: $$(grep -m1 "^READ FAIL.* $$item[ ,]" $$log)"; \
+	  else echo "views-check-cases: FAIL, $$case was not rejected on $$item, see $$log"; exit 1; fi; \
+	done
+	@for case in tests/cases/views/shift_*.sed; do \
+	  item=$$(basename $$case .sed | sed 's/^shift_//'); log=$(VIEWS_CHECK)/cases/$$item.log; \
+	  sed -f $$case $(VIEWS)/$(TOP).shift.sdc > $(VIEWS_CHECK)/cases/$$item.sdc; \
+	  SDC=$(VIEWS_CHECK)/cases/$$item.sdc VIEWS=$(VIEWS) WORK=$(VIEWS_CHECK)/cases KIND=netlist MODE=shift CORNER=SS \
+	    $(TIMER) scripts/views_read_timing.tcl > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "^READ FAIL.* $$item[ ,]" $$log; then \
 	    echo "views-check-cases: $$case rejected: $$(grep -m1 "^READ FAIL.* $$item[ ,]" $$log)"; \
 	  else echo "views-check-cases: FAIL, $$case was not rejected on $$item, see $$log"; exit 1; fi; \
@@ -275,7 +289,7 @@ signoff: gds
 	$(call pnr_command,scripts/check_floorplan.tcl) > $(SIGNOFF_OUT).check_floorplan.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir $(BUILD)/floorplan/bumps.csv $(SIGNOFF_OUT)/ir_map.png || status=1; \
 	$(MAKE) check-own CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
-	$(MAKE) views views-check || status=1; \
+	$(MAKE) views views-check views-check-cases || status=1; \
 	$(MAKE) lockstep || status=1; \
 	exit $$status
 

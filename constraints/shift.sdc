@@ -7,8 +7,11 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROL
-# Every scan flip-flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flip-flop takes its scan input. The case value sits on the flip-flops' SE pins and not on scan_en,
+# because a constant SE on a clock gate resolves the gate's conditional clock arcs, of which the library gives the
+# falling edge only, and some timers then leave the gated flip-flops without a rising clock edge. The gates' enables
+# are timed from scan_en instead.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 source constraints/common.sdc
 set core [at_mean_arrival clk_core]

@@ -48,6 +48,22 @@ if {$view eq "layout"} {
   }
   write_verilog -remove_cells $physical_only $out/$top.v
   puts "VIEWS netlist without [join $physical_only {, }]"
+} elseif {$view eq "constraints"} {
+  # MODE CONSTRAINTS
+  # The project's own constraints, port environment included, as sign-off reads them: at SS on the final layout with
+  # its parasitics, so that the port delays count from the mean clock arrival that sign-off finds.
+  set ::clock_tree_built 1
+  read_spef $flow_dir/final/$top.spef
+  set_mode func
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $out/$top.func.sdc
+  set_mode shift
+  define_scene shift_SS -mode shift -liberty [dict get $corner_libraries SS]
+  read_sdc constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $out/$top.shift.sdc
+  puts "VIEWS constraints of the func and shift modes"
 } else {
   # TIMING MODEL
   # One corner a session, from copies of the mode constraints without the driving cell, because the model would
@@ -60,15 +76,4 @@ if {$view eq "layout"} {
   read_spef $flow_dir/final/$top.spef
   write_timing_model -library_name ${top}_$corner_name $out/${top}_$corner_name.lib
   puts "VIEWS timing model at $corner_name"
-
-  # MODE CONSTRAINTS
-  # Written in the slow corner's session, so the port delays count from the mean clock arrival at SS.
-  if {$corner_name eq "SS"} {
-    write_sdc $out/$top.func.sdc
-    set_mode shift
-    read_sdc $out/shift.sdc
-    set_propagated_clock [all_clocks]
-    write_sdc $out/$top.shift.sdc
-    puts "VIEWS constraints of the func and shift modes"
-  }
 }

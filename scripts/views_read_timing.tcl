@@ -112,16 +112,32 @@ if {$kind eq "netlist"} {
   }]
   if {[llength $loaded]} { fail "[llength $loaded] loaded nets have no parasitics in $top.spef, [lindex $loaded 0] first" }
   puts "READ parasitics of every loaded net, $count open outputs without"
-  read_sdc $views/$top.$mode.sdc
+  set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$views/$top.$mode.sdc"}]
+  read_sdc $sdc
   with_output_to_variable setup { check_setup -verbose }
   if {[string trim $setup] ne ""} {
     puts $setup
-    fail "check_setup finds the gaps above in $top.$mode.sdc"
+    fail "check_setup finds the gaps above in [file tail $sdc]"
   }
   report_checks -path_delay max -group_path_count 1
   report_checks -path_delay min -group_path_count 1
   puts [format "READ netlist %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, check_setup clean" $mode $corner_name \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+  # In shift the clock gates' enables come from scan_en and must be timed too.
+  if {$mode eq "shift"} {
+    set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+    if {![llength $enables]} { fail "no clock gate enable in the netlist" }
+    set worst {}
+    foreach delay {max min} {
+      set ends [find_timing_paths -from [get_ports scan_en] -to $enables -path_delay $delay -group_path_count 1]
+      if {![llength $ends]} { fail "no $delay path from scan_en to a clock gate enable in shift" }
+      lappend worst [get_property [lindex $ends 0] slack]
+      report_checks -from [get_ports scan_en] -to $enables -path_delay $delay
+    }
+    puts [format "READ netlist shift %s scan_en to %d clock gate enables setup WNS %.1f ps, hold WNS %.1f ps" \
+      $corner_name [llength $enables] {*}$worst]
+  }
 } elseif {$kind eq "activity"} {
   # POWER-VIRUS ACTIVITY
   set window [open $views/$top.virus_window.csv]
