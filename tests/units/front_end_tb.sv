@@ -55,6 +55,9 @@ module front_end_tb;
   logic [15:0]   lk_quad;
   logic [63:0]   lk_fine_tag;
   logic [47:0]   lk_coarse_tag;
+  logic [31:0]   lk_prev_set_eq;
+  logic [31:0]   lk_prev_tag_eq;
+  logic [7:0]    lk_done_set_eq;
   logic [7:0]    lk_hit;
   logic [7:0]    lk_pending;
   logic [15:0]   lk_way;
@@ -94,6 +97,7 @@ module front_end_tb;
     .lk_frac (lk_frac), .lk_parity (lk_parity), .lk_uniq (lk_uniq), .lk_set (lk_set),
     .lk_quad (lk_quad), .lk_fine_tag (lk_fine_tag), .lk_coarse_tag (lk_coarse_tag),
     .lk_hit (lk_hit), .lk_pending (lk_pending), .lk_way (lk_way),
+    .lk_prev_set_eq (lk_prev_set_eq), .lk_prev_tag_eq (lk_prev_tag_eq), .lk_done_set_eq (lk_done_set_eq),
     .alloc_en (alloc_en), .alloc_way (alloc_way),
     .fill_complete (fill_complete),
     .fill_complete_set (fill_complete_set), .fill_complete_way (fill_complete_way),
@@ -101,11 +105,12 @@ module front_end_tb;
   );
 
   miss_unit u_miss_unit (
-    .clk (clk), .reset (reset),
+    .clk (clk), .reset (reset), .scan_en (1'b0),
     .lk_valid (lk_valid), .lk_kind (lk_kind), .lk_slot (lk_slot), .lk_material (lk_material),
     .lk_frac (lk_frac), .lk_parity (lk_parity), .lk_uniq (lk_uniq), .lk_set (lk_set),
     .lk_quad (lk_quad), .lk_fine_tag (lk_fine_tag), .lk_coarse_tag (lk_coarse_tag),
     .lk_hit (lk_hit), .lk_pending (lk_pending), .lk_way (lk_way),
+    .lk_prev_set_eq (lk_prev_set_eq), .lk_prev_tag_eq (lk_prev_tag_eq), .lk_done_set_eq (lk_done_set_eq),
     .line_valid (line_valid), .line_pending (line_pending),
     .alloc_en (alloc_en), .alloc_way (alloc_way),
     .oldest_slot (oldest_slot),

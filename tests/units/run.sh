@@ -15,10 +15,17 @@ run_bench() {
   shift 3
   local dir=$out/$name
   rm -rf "$dir"
-  if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING \
       --timescale 1ns/1ps --top-module "$top" --Mdir "$dir" -o sim "$@" $files $macro_models \
       > "$dir.build.log" 2>&1; then
     echo "FAIL $name: build, see $dir.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # A port left open reads as 0 and can hide a unit's changed interface.
+  if grep -q '%Warning-PINMISSING' "$dir.build.log"; then
+    echo "FAIL $name: $(grep -c '%Warning-PINMISSING' "$dir.build.log") ports left open, see $dir.build.log"
     failed=$((failed + 1))
     return
   fi
