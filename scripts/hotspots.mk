@@ -8,7 +8,7 @@ VIRUS_PERIOD_NS := 0.943
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 virus_design = $(if $(filter rtl,$(VIRUS_NETLIST)),tb/cells/ICGx1_ASAP7_75t_L.sv $(RTL_FILES),$(VIRUS)/cells.v $(VIRUS_NETLIST))
 
-.PHONY: virus hotspots-analysis power-tracks
+.PHONY: virus hotspots-analysis power-tracks drop-gaps
 
 virus:
 	@mkdir -p $(VIRUS)
@@ -53,6 +53,17 @@ hotspots-analysis:
 	@grep -E '^DROP|Worstcase IR drop' $(HOTSPOTS_DIR)/virus_drop.log
 	$(PYTHON_EXE) scripts/hot_spots.py analyze $(HOTSPOTS_DIR) $(HOTSPOT_BUMPS) $(HOTSPOTS_DIR) \
 	  --tile $(HOTSPOT_TILE_UM) --threshold-mv $(HOTSPOT_THRESHOLD_MV)
+
+# DROP ALLOWANCES
+# Both allowances of the threshold by region and net: growth from the placed to the final database, and what
+# sign-off reads above the analysis of that final layout. Each analysis is hotspots-analysis with its own
+# HOTSPOTS_DIR, and SIGNOFF_IR is the ir folder of a sign-off run on the same final layout.
+DROP_PLACED ?= $(BUILD)/virus_drop_placed
+DROP_FINAL ?= $(BUILD)/virus_drop_final
+SIGNOFF_IR ?= build/signoff/$(TOP)/ir
+
+drop-gaps:
+	$(PYTHON_EXE) scripts/drop_gaps.py $(DROP_PLACED) $(DROP_FINAL) $(SIGNOFF_IR) --csv $(DROP_FINAL)/gaps.csv
 
 # STRAP TRACKS
 power-tracks:
