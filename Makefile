@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place reports check-floorplan check-floorplan-cases eq early ci-flow ci clean-flow model \
-  hotspots cts groute route finish final gds merge-gds-cases picture views lef liberty netlist spef sdc signoff
+  hotspots cts groute route finish final gds merge-gds-cases picture views lef liberty netlist spef sdc signoff drc-windows
 
 synth:
 	$(call stage,synth,$(DESIGN) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(synth_command),$(SYNTH_LOG_ERRORS))
@@ -292,6 +292,13 @@ signoff: gds
 	$(MAKE) views views-check views-check-cases || status=1; \
 	$(MAKE) lockstep || status=1; \
 	exit $$status
+
+# DRC WINDOWS
+# Distinct windows that the DRC draws of sign-off runs on one GDS covered, each draw alone and all together.
+DRC_DRAWS ?= $(SIGNOFF_OUT)
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS)
 
 # PROTOCOL MODELS
 # Murphi models of the miss protocol, outside CI (Debian package rumur).
