@@ -68,6 +68,7 @@ run_seeds() {
 }
 
 # UNITS
+run_bench clock_gate clock_gate_tb "tests/units/clock_gate_tb.sv rtl/clock_gate.sv"
 run_bench interp interp_tb "tests/units/interp_tb.sv rtl/interp.sv"
 run_bench rob rob_tb "tests/units/rob_tb.sv rtl/rob.sv rtl/sram_2p.sv rtl/clock_gate.sv"
 run_bench reg_port reg_port_tb "tests/units/reg_port_tb.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sync_bit.sv rtl/reset_sync.sv" \
