@@ -265,8 +265,11 @@ findings K1 to K7. The reviewer worked the cases through the rules by hand,
 backed by a small model of the wait rules, an exhaustive run of the pin
 counter and trial syntheses of each changed structure. The clock gates on
 each slot's wait entries came later, as the second attempt at the cell
-target, and were not part of that review. They change no rule, and the
-lockstep test, the scan shift check and the layout cover them.
+target. They change no rule and had a review of their own as built, on the
+RTL and the signed-off layout, at the mode changes and the timing limits,
+with findings L1 to L9 (below). L1 (the shift case value on ``scan_en``) is
+fixed by moving the case value to the scan flip-flops' ``SE`` pins, and L5
+and L6 are minor.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +390,95 @@ lockstep test, the scan shift check and the layout cover them.
      - A lockstep test of 1.0.1 and 1.1 on the same inputs, and the
        pipeline model on the new tables (J5).
      - ``make lockstep``; ``make model``
+
+Clock gates as built
+~~~~~~~~~~~~~~~~~~~~
+
+The timer runs below read the final netlist of release 1.1 with sign-off's
+parasitics at SS and FF. Sign-off's own reports list none of the gates
+among their worst paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Case value 1 on the ``scan_en`` port reaches every gate's ``SE``
+       pin. The open timer then keeps only the Liberty's conditional
+       falling arc from ``CLK`` to ``GCLK`` and disables the default arc,
+       so the 1,280 gated flip-flops are unconstrained in the shift mode.
+       Sign-off and the layout tool clocked them.
+     - serious
+     - The case value goes on the scan flip-flops' ``SE`` pins, found by
+       query, so the gates' arcs stay unresolved.
+     - timer at FF in the shift mode: 1,280 unconstrained endpoints
+       before, none after, with 14.7 ps of hold at the gated scan inputs;
+       ``make views-check``
+   * - L2
+     - Sign-off reads a copy of the SEQ library in which the ICG cells'
+       conditional falling arc has no ``when``, so it and the open timer
+       read different arcs wherever ``SE`` or ``ENA`` is constant.
+     - none
+     - Nothing is constant at the gates in the functional mode. The shift
+       mode is L1.
+     - timer at FF in the functional mode with both libraries: equal
+       clock arrival and slack at every gate and gated flip-flop
+   * - L3
+     - The enable is checked against the gate's early clock: at SS the
+       worst gate takes its clock 93 ps before the flip-flop that launches
+       ``mark_waiting`` and needs 47.9 ps of setup.
+     - none
+     - Met with 35.6 ps at SS. Hold at ``ENA`` is 129.9 ps or more at FF.
+     - timer at SS and FF; sign-off ``slack``
+   * - L4
+     - The gate and its buffer add about 50 ps at SS between the tree and
+       a slot's entries, against the slot's ungated flags.
+     - none
+     - The tree builder balanced them to within 6.3 ps at SS. Hold is
+       82.4 ps or more into the entries and 26.1 ps or more into the flags
+       that compare them, at FF.
+     - timer at SS and FF
+   * - L5
+     - The tree builder puts the settings' root buffer, BUFx24, on each of
+       the 128 gated nets of 10 flip-flops (56 um2).
+     - minor
+     - A smaller root buffer, or none, for the gated nets at the next
+       layout.
+     - clock tree log (fan-out ``10:128``); final netlist
+   * - L6
+     - No sign-off mode times the ``scan_en`` edge, since both hold it by
+       case value. Only the flow's functional mode times it (144.0 ps of
+       setup and 139.0 ps of hold at the gates' ``SE`` pins at SS).
+     - minor
+     - L1's fix times the gates' ``SE`` pins in the shift mode. The scan
+       flip-flops' ``SE`` pins keep the flow's check alone.
+     - timer at SS and FF
+   * - L7
+     - At the shift-to-capture edge the latch could pass a stale enable, cut
+       a pulse short or pass a glitch, with ``scan_en`` falling in either
+       phase, with the gate open or closed.
+     - none
+     - Each rising edge takes the enable at the end of the low phase
+       before it, and nothing else passes.
+     - ``tests/units/clock_gate_tb.sv`` on the project's and the kit's
+       model; ``tests/units/clock_gate_cases.sh`` rejects three bad models
+   * - L8
+     - A gated flip-flop left out of the chains or not shifted.
+     - none
+     - All 1,280 are stitched scan flip-flops. The shift check holds
+       ``scan_en`` at 1 and never captures, which L7 covers for the gate.
+     - ``make check-scan`` on the final netlist
+   * - L9
+     - A core reset in mid-traffic with a gate closed, or a slot marked in
+       the cycle in which its flags would clear.
+     - none
+     - The entries have no reset and are read only while the slot waits.
+       The mark writes entries and flags in one cycle, and wins over a
+       clear; ``load_completing`` excludes a same-cycle completion.
+     - bench ``reset_core`` on the RTL and from four start states on the
+       final netlist (sign-off ``gatesim``)
