@@ -903,13 +903,16 @@ pads. The rule is per net, since the two nets have their worst points in
 different places:
 
 - the core is cut into 10.8 um tiles, and a tile of one net is a hot spot
-  when its worst node drops more than 10.3 mV on that net;
-- 10.3 mV is the bar (15.1 mV) less 1 mV of margin, less 1.35 mV for the
-  growth from placement to the final layout (clock tree and repair buffers),
-  less 2.4 mV that sign-off read above this analysis on the same final
-  layout. Both allowances were measured on the signoff_3 layout. Most of the
-  second is macro power, which sign-off adds to the macros' Liberty power
-  (42.4 mW in all, against 22.5 mW of fixed figures here).
+  when its worst node drops more than 9.12 mV on that net;
+- 9.12 mV is the bar (15.1 mV) less 1 mV of margin, less 1.47 mV for the
+  growth from placement to the final layout (clock tree and repair buffers,
+  VSS), less 3.51 mV that sign-off read above this analysis on the same
+  final layout (VDD, at a macro supply pin). Both allowances were measured
+  by region and rail with ``make drop-gaps`` on the signoff_6 layout
+  (release 1.1), where they had grown from 1.35 and 2.4 mV on the signoff_3
+  layout. Most of the second is macro power, which sign-off adds to the
+  macros' Liberty power (42.4 mW in all, against 22.5 mW of fixed figures
+  here).
 
 Each hot spot gets straps of its own net only: one more M5 and one more M7
 strap between each of the net's straps and the next strap of the other net,

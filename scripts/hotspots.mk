@@ -33,13 +33,13 @@ virus:
 # VIRUS DROP AND HOT SPOTS
 # The drop of the virus on a saved stage (STAGE_DB) at SS, and the tiles over the threshold. The threshold is the
 # bar at the virus power (15.1 mV) less 1 mV, less the largest growth of a region's worst drop from placement to the
-# final layout (1.35 mV), less the most that sign-off read above this analysis on the same final layout (2.4 mV,
-# bank block). Both were measured on the signoff_3 layout.
+# final layout (1.47 mV, VSS), less the most that sign-off read above this analysis on the same final layout
+# (3.51 mV, VDD at the macro pins). Both were measured with make drop-gaps on the signoff_6 layout.
 STAGE_DB ?= $(BUILD)/place/placed.odb
 HOTSPOTS_DIR ?= $(BUILD)/virus_drop
 HOTSPOT_BUMPS ?= $(BUILD)/floorplan/bumps.csv
 HOTSPOT_TILE_UM := 10.8
-HOTSPOT_THRESHOLD_MV ?= 10.3
+HOTSPOT_THRESHOLD_MV ?= 9.12
 VIRUS_SAIF ?= $(VIRUS)/virus.saif
 
 hotspots-analysis:
