@@ -94,12 +94,20 @@ early: place
 
 ci-flow: synth floorplan place reports check-floorplan check-floorplan-cases eq early merge-gds-cases miss-breakdown-cases
 
-# Landing checks: the sign-off checks of the sources and testbench with coverage and mutants, then the flow
-# through global placement.
+# Landing checks: the sign-off checks of the sources and testbench with coverage and mutants, the lockstep test,
+# the unit benches, then the flow through global placement.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) lockstep-ci
+	$(MAKE) units
 	$(MAKE) ci-flow
+
+# UNIT TESTBENCHES
+# Every unit bench, then the clock gate bench on each bad cell model, which it must reject.
+.PHONY: units
+units:
+	UNIT_BUILD=build/units UNIT_THREADS=$(THREADS) taskset -c $(CPUS) bash tests/units/run.sh
+	UNIT_BUILD=build/units UNIT_THREADS=$(THREADS) taskset -c $(CPUS) bash tests/units/clock_gate_cases.sh
 
 # CLOCK TREE, ROUTING AND FINISH
 LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/tools.mk tools/layout_hooks.tcl
@@ -291,6 +299,7 @@ signoff: gds
 	$(MAKE) check-own CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	$(MAKE) views views-check views-check-cases || status=1; \
 	$(MAKE) lockstep || status=1; \
+	$(MAKE) units || status=1; \
 	exit $$status
 
 # DRC WINDOWS
