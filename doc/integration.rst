@@ -97,9 +97,15 @@ maximum over the registers, at zero input slew):
      - 31.7 to 33.8 ps
 
 The layout tool leaves the exceptions between the two clocks out of the
-models, which can only make them tighter. The mode constraints are written in
-the slow corner's session, so their port delays count from the mean clock
-arrival at SS through a reference register.
+models, which can only make them tighter.
+
+The mode constraints are the block's own, written by the layout tool in a
+session of their own at SS on the final layout with its parasitics. Their
+port delays therefore count from the mean clock arrival at SS that sign-off
+finds, through a reference register. They keep the port environment that
+sign-off assumes, a ``BUFx2_ASAP7_75t_L`` driving every input and 10 fF on
+every output, so the read-back and sign-off time the ports alike. A top
+that times the block in place replaces both with its own drivers and loads.
 
 The drop data are the sign-off run's voltage files, copied and compressed,
 never computed again. Each row gives an instance or grid node, its location
@@ -126,11 +132,9 @@ use, and writes what each read found to ``views_check.log`` in the views
 folder. A read fails on an error, on a finding of its own, on a warning that
 names a view file (a Liberty, LEF or SPEF line that could not be read) and on
 a constraint that matches nothing, the same messages that fail a flow stage.
-The figures below are from the views of the final layout that the sixth
-sign-off run judged, written and read by that run's ``make signoff`` (commit
-43bb130). The read-back stopped at the shift mode's constraints (below), so
-the reads after it (shift at FF, activity, layout and drop data) were run by
-hand on the same views with the same commands, and passed.
+The figures below are from the views of the final layout that the seventh
+sign-off run judged, written and read by that run's ``make signoff``. That
+layout is the one of release 1.1, equal to it byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +164,8 @@ hand on the same views with the same commands, and passed.
      - timer: netlist linked, SPEF, each mode's SDC, ``check_setup -verbose``
        and ``report_checks`` at SS and FF
      - every loaded net annotated (273 unused adder outputs, which drive
-       nothing, have no parasitics); ``check_setup`` clean in the functional
-       mode and 1,280 unconstrained endpoints in the shift mode (below);
-       slack in the table below
+       nothing, have no parasitics); ``check_setup`` clean in both modes at
+       both corners; slack in the table below
    * - activity
      - layout tool: netlist at SS with the functional SDC and the SPEF, the
        VCD with its scope, ``report_power``
@@ -187,50 +190,48 @@ hand on the same views with the same commands, and passed.
      - hold WNS, FF
    * - func
      - 13.8 ps
-     - 2.9 ps
-     - 182.8 ps
-     - 11.1 ps
-   * - shift, case value on the scan flip-flops' ``SE`` pins (below)
-     - 4,506.7 ps
-     - 3.9 ps
-     - not read
-     - not read
+     - 27.7 ps
+     - 176.8 ps
+     - 14.1 ps
+   * - shift
+     - 4,492.5 ps
+     - 27.5 ps
+     - 4,693.6 ps
+     - 14.1 ps
+   * - shift, ``scan_en`` to the 141 clock gates' ``SE`` pins
+     - 6,476.0 ps
+     - 142.6 ps
+     - 6,676.2 ps
+     - 79.1 ps
 
 No TNS is negative. These slacks come from the flow's own extraction, which
 sign-off replaces with its own (its worst functional setup slack was
 17.3 ps and its worst hold slack 13.0 ps).
 
-The shift mode's constraints set ``scan_en`` to 1 by case analysis. Release
-1.1 added 128 clock gates in the miss unit, whose ``SE`` pins take
-``scan_en``. With ``SE`` constant, the timer of this read-back resolves the
-clock gate cell's conditional arcs from ``CLK`` to ``GCLK``, which the kit's
-Liberty gives for the falling edge only, and disables the cell's default
-arc, so no rising clock edge reaches the 1,280 wait-entry flip-flops behind
-the gates. Their scan inputs and those that they feed read as 1,280
-unconstrained endpoints, and ``make views-check`` fails there. Sign-off's
-own timing and the layout tool clock these flip-flops in the shift mode,
-and the scan shift check shifted all 16 chains through them. A top that
-times the block with this timer in the shift mode must set the case value
-on the scan flip-flops' ``SE`` pins instead of on ``scan_en``:
+The shift mode holds every scan flip-flop in shift by a case value of 1 on
+its ``SE`` pin, found by a query on the scan cells, and leaves ``scan_en``
+free. A case value on ``scan_en`` itself would reach the ``SE`` pins of the
+141 clock gates as well. The kit's Liberty gives the clock gate's ``CLK`` to
+``GCLK`` arc under a condition for the falling edge only, and with ``SE``
+constant the read-back's timer takes the conditional arcs and drops the
+cell's default arc, so no rising edge reaches the flip-flops behind the
+gates. Release 1.1's constraints did that, and its read-back found 1,280
+unconstrained endpoints in the shift mode, the miss unit's wait entries and
+what they feed. With ``scan_en`` free, the gates keep their default arc,
+their enables are timed from ``scan_en`` like any input (last row above),
+and the layout is the same as release 1.1's. A top that writes its own
+shift constraints for the block should put the case value on the same pins:
 
 .. code-block:: tcl
 
    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
-With that line in place of the port's case value, the read-back's timer at
-SS with the parasitics found ``check_setup`` clean, setup slack of 4,506.7 ps
-and hold slack of 3.9 ps (``scan_in[0]`` to a pin count's scan input, with
-no driving cell on the port), and 37.3 ps or more at the gated flip-flops'
-scan inputs. It was run once by hand and is not part of ``make
-views-check``. The block's own shift constraints keep the port's case value
-until the next sign-off, which is open. The constraints here have no
-driving cell on the ports, which is why hold at SS reads lower than in
-sign-off.
-
 ``make views-check-cases`` spoils a view with each sed script in
 ``tests/cases/views`` and needs the read-back to reject it. The abstract
 without its ``hit_valid`` pin was rejected with ``READ FAIL port hit_valid of
-the netlist has no pin in the abstract``.
+the netlist has no pin in the abstract``, and the shift constraints with the
+case value back on ``scan_en`` with ``READ FAIL check_setup finds the gaps
+above``.
 
 The GDS read-back was seen to fail on release 1.0's GDS, whose macro cells
 held the LEF abstracts (``READ FAIL macro cells that are not empty``), and on
