@@ -164,6 +164,7 @@ module pattie_ndc_tb;
   int accepted_count = 0;
   int result_count = 0;
   int request_count = 0;
+  int requests_at_reset = 0;                 // table entry 0 from the last core reset
   int beat_count = 0;
   int last_latency = 0;
   bit record_results = 0;
@@ -194,6 +195,7 @@ module pattie_ndc_tb;
   int fill_gap_percent = 0;
   int fill_latency = 8;
   int fill_latency_spread = 0;
+  int fill_spacing = 0;                      // least cycles between the first beats of two tiles
   bit res_hold = 0;
   bit sinks_wait = 0;                        // ready only after valid is seen
   bit fill_pause = 0;
@@ -336,6 +338,8 @@ module pattie_ndc_tb;
       job.due = 32'(cycle) + 32'(fill_latency);
       if (fill_latency_spread > 0)
         job.due = job.due + 32'(random_below(RNG_FILL, fill_latency_spread + 1));
+      if (fill_spacing > 0 && fill_jobs.size() > 0 && job.due < fill_jobs[$].due + 32'(fill_spacing))
+        job.due = fill_jobs[$].due + 32'(fill_spacing);
       fill_jobs.push_back(job);
     end
   endtask
@@ -372,6 +376,7 @@ module pattie_ndc_tb;
     answered.delete();
     ctrl_enable = 0;
     host_enable = enable_write_open;
+    requests_at_reset = request_count;
     core_in_reset = 1;
     core_reset_time = $realtime;
   endtask
@@ -2261,6 +2266,263 @@ module pattie_ndc_tb;
         end
     endtask
 
+    // REQUEST TABLE WRAP
+
+    // Requests leave in table order and the table restarts at entry 0 with a core reset, so the
+    // entry of a request is its number since the reset modulo 24. Material 1 throughout: fine
+    // tile (300,300) and coarse tile (100,100) stay warm, one-tile fillers take odd fine columns
+    // from row 200, and each case takes fresh tiles, fine from row 8 and coarse from row 0.
+    localparam int ENTRIES = 24;
+    int next_fine = 0;
+    int next_coarse = 0;
+    int next_filler = 0;
+
+    function int table_tail();
+      return (request_count - requests_at_reset) % ENTRIES;
+    endfunction
+
+    // Texel of a tap pair: inside the tile at span 1, across into the next tile at span 2
+    function int span_texel(int tile, int span);
+      return 4 * tile + (span == 2 ? 3 : 1);
+    endfunction
+
+    function logic [63:0] texel_hit(int fine_u, int fine_v, int coarse_u, int coarse_v, int fraction);
+      next_tag = next_tag + 14'd1;
+      return make_hit(next_tag, 2'd1, coordinate(fine_u, fraction), coordinate(fine_v, fraction),
+                      11'(coordinate(coarse_u, fraction)), 11'(coordinate(coarse_v, fraction)));
+    endfunction
+
+    // Span of tiles in one grid from (tile_u, tile_v), the warm tile in the other
+    function logic [63:0] span_hit(int grid, int tile_u, int tile_v, int span_u, int span_v, int fraction);
+      if (grid == FINE)
+        return texel_hit(span_texel(tile_u, span_u), span_texel(tile_v, span_v), 401, 401, fraction);
+      return texel_hit(1201, 1201, span_texel(tile_u, span_u), span_texel(tile_v, span_v), fraction);
+    endfunction
+
+    function void fresh_tile(int grid, output int tile_u, output int tile_v);
+      if (grid == FINE) begin
+        tile_u = 2 * (next_fine % 64);
+        tile_v = 2 * (next_fine / 64) + 8;
+        next_fine++;
+      end else begin
+        tile_u = 2 * (next_coarse % 32);
+        tile_v = 2 * (next_coarse / 32);
+        next_coarse++;
+      end
+    endfunction
+
+    function logic [63:0] filler_hit();
+      next_filler++;
+      return texel_hit(span_texel(2 * (next_filler % 250) + 1, 1), span_texel(200 + next_filler / 250, 1), 401, 401, 1);
+    endfunction
+
+    // Distinct tiles of one grid of a hit
+    function void grid_tiles(logic [63:0] hit, int grid, output logic [47:0] tiles [$]);
+      logic [47:0] all [8];
+      bit seen;
+      hit_tiles(hit, all);
+      tiles.delete();
+      for (int t = 4 * grid; t < 4 * grid + 4; t++) begin
+        seen = 0;
+        foreach (tiles[i])
+          if (tiles[i] == all[t])
+            seen = 1;
+        if (!seen)
+          tiles.push_back(all[t]);
+      end
+    endfunction
+
+    // Accepts first, then offers second so that it is taken gap cycles later if hit_ready stays
+    // high. An exact case fails on any other distance.
+    task send_apart(logic [63:0] first, logic [63:0] second, int gap, bit exact, string what);
+      int accepted;
+      int apart;
+      accepted = accepted_count;
+      send(first);
+      if (gap == 1) begin
+        send(second);
+      end else begin
+        while (accepted_count == accepted)
+          wait_core(1);
+        repeat (gap - 2)
+          wait_core(1);
+        send(second);
+      end
+      while (accepted_count < accepted + 2)
+        wait_core(1);
+      apart = int'(inflight[$].accept_cycle - inflight[$ - 1].accept_cycle);
+      if (exact && apart != gap)
+        fail($sformatf("%s: hits accepted %0d cycles apart, expected %0d", what, apart, gap));
+    endtask
+
+    // Each tile requested once since request first, and nothing else
+    task expect_case_tiles(int first, logic [47:0] tiles [$], string what);
+      int count;
+      foreach (tiles[i]) begin
+        count = 0;
+        for (int r = first; r < request_log.size(); r++)
+          if (request_log[r] == tiles[i])
+            count++;
+        if (count != 1)
+          fail($sformatf("%s: %0d requests for tile %h, expected 1", what, count, tiles[i]));
+      end
+      if (request_log.size() - first != tiles.size())
+        fail($sformatf("%s: %0d requests, expected %0d", what, request_log.size() - first, tiles.size()));
+    endtask
+
+    // A lone hit on both warm tiles, fetched again if a case evicted them
+    task warm_up();
+      fill_latency = 2;
+      fill_spacing = 0;
+      send(span_hit(FINE, 300, 300, 1, 1, 0));
+      wait_drained(5000);
+    endtask
+
+    // Brings the warm tiles in, then moves the tail to entry with one-tile fillers on short
+    // fills. The last lag fillers get long fills, so the head stays lag entries behind.
+    task place_tail(int entry, int lag);
+      int fillers;
+      int rounds;
+      int waited;
+      warm_up();
+      rounds = 0;
+      while (table_tail() != (entry - lag + ENTRIES) % ENTRIES) begin
+        rounds++;
+        if (rounds > 4) begin
+          fail($sformatf("wrap joins: the tail did not reach entry %0d", entry - lag));
+          return;
+        end
+        fillers = (entry - lag + 2 * ENTRIES - table_tail()) % ENTRIES;
+        repeat (fillers) begin
+          send(filler_hit());
+          wait_core(2);
+        end
+        wait_drained(5000);
+      end
+      fill_latency = 60;
+      repeat (lag) begin
+        send(filler_hit());
+        wait_core(1);
+      end
+      waited = 0;
+      while (table_tail() != entry && waited < 50) begin
+        wait_core(1);
+        waited++;
+      end
+      if (table_tail() != entry || fill_jobs.size() != lag)
+        fail($sformatf("wrap joins: tail at entry %0d with %0d tiles outstanding, expected %0d and %0d",
+                       table_tail(), fill_jobs.size(), entry, lag));
+    endtask
+
+    // The first hit takes the new tiles of one grid from entry on, across entry 23 where it
+    // takes three or four. The second hit follows six cycles later and joins every one of them,
+    // taking no entry in that grid. Tiles complete at least 30 cycles apart, so a second hit
+    // that waits for any entry but the youngest reads a line before its fill.
+    task wrap_case(int grid, int entry, int lag, int span_u, int span_v);
+      int tile_u;
+      int tile_v;
+      int first;
+      string what;
+      logic [63:0] first_hit;
+      logic [47:0] tiles [$];
+      what = $sformatf("wrap join, grid %0d, tail %0d, head %0d behind, span %0dx%0d", grid, entry, lag, span_u, span_v);
+      fresh_tile(grid, tile_u, tile_v);
+      place_tail(entry, lag);
+      fill_latency = 30;
+      fill_spacing = 34;
+      first = request_log.size();
+      first_hit = span_hit(grid, tile_u, tile_v, span_u, span_v, 2);
+      send_apart(first_hit, span_hit(grid, tile_u, tile_v, span_u, span_v, 3), 6, 0, what);
+      wait_drained(5000);
+      grid_tiles(first_hit, grid, tiles);
+      expect_case_tiles(first, tiles, what);
+      if ((first - requests_at_reset) % ENTRIES != entry)
+        fail($sformatf("%s: first new tile took entry %0d", what, (first - requests_at_reset) % ENTRIES));
+    endtask
+
+    // The second hit follows the first by gap cycles on the same new tiles. At a gap of 1 its
+    // lookup misses, and the allocate stage must turn the miss into a join.
+    task join_case(int grid, int gap, int span);
+      int tile_u;
+      int tile_v;
+      int first;
+      string what;
+      logic [63:0] first_hit;
+      logic [47:0] tiles [$];
+      what = $sformatf("join correction, grid %0d, gap %0d, span %0d", grid, gap, span);
+      fresh_tile(grid, tile_u, tile_v);
+      warm_up();
+      fill_latency = 30;
+      fill_spacing = 0;
+      first = request_log.size();
+      first_hit = span_hit(grid, tile_u, tile_v, span, span, 0);
+      send_apart(first_hit, span_hit(grid, tile_u, tile_v, span, span, 1), gap, 1, what);
+      wait_drained(5000);
+      grid_tiles(first_hit, grid, tiles);
+      expect_case_tiles(first, tiles, what);
+    endtask
+
+    // The second hit shares the first hit's new tile in one grid and takes a new tile in the
+    // other, delay cycles later, so one delay puts its allocate stage in the cycle in which the
+    // shared tile completes.
+    task completion_case(int grid, int delay);
+      int tile_u;
+      int tile_v;
+      int other_u;
+      int other_v;
+      int first;
+      string what;
+      logic [63:0] first_hit;
+      logic [63:0] second_hit;
+      logic [47:0] tiles [$];
+      logic [47:0] other [$];
+      what = $sformatf("completion correction, grid %0d, delay %0d", grid, delay);
+      fresh_tile(grid, tile_u, tile_v);
+      fresh_tile(1 - grid, other_u, other_v);
+      warm_up();
+      fill_latency = 2;
+      fill_spacing = 0;
+      first = request_log.size();
+      first_hit = span_hit(grid, tile_u, tile_v, 1, 1, 0);
+      if (grid == FINE)
+        second_hit = texel_hit(span_texel(tile_u, 1), span_texel(tile_v, 1), span_texel(other_u, 1), span_texel(other_v, 1), 1);
+      else
+        second_hit = texel_hit(span_texel(other_u, 1), span_texel(other_v, 1), span_texel(tile_u, 1), span_texel(tile_v, 1), 1);
+      send_apart(first_hit, second_hit, delay + 1, 0, what);
+      wait_drained(5000);
+      grid_tiles(first_hit, grid, tiles);
+      grid_tiles(second_hit, 1 - grid, other);
+      tiles.push_back(other[0]);
+      expect_case_tiles(first, tiles, what);
+    endtask
+
+    task wrap_join_cases();
+      $display("wrap joins, from core cycle %0d", cycle);
+      wait_drained(5000);
+      reg_write(CTRL, 32'h0);
+      reg_write(CTRL, 32'h3);
+      for (int grid = 0; grid < 2; grid++)
+        for (int entry = 20; entry < ENTRIES; entry++) begin
+          wrap_case(grid, entry, 0, 2, 2);
+          wrap_case(grid, entry, 2, 2, 2);
+          wrap_case(grid, entry, 0, 2, 1);
+          wrap_case(grid, entry, 1, 1, 2);
+        end
+      $display("join corrections, from core cycle %0d", cycle);
+      for (int grid = 0; grid < 2; grid++)
+        for (int gap = 1; gap <= 3; gap++) begin
+          join_case(grid, gap, 1);
+          join_case(grid, gap, 2);
+        end
+      $display("completion corrections, from core cycle %0d", cycle);
+      for (int grid = 0; grid < 2; grid++)
+        for (int delay = 0; delay <= 20; delay++)
+          completion_case(grid, delay);
+      fill_latency = 12;
+      fill_spacing = 0;
+      expect_read(ERROR, 32'h0, "ERROR after the wrap joins");
+    endtask
+
     task run_hazards();
       logic [47:0] tile;
       int first;
@@ -2411,6 +2673,9 @@ module pattie_ndc_tb;
       res_hold = 0;
       wait_drained(5000);
       fill_latency = 12;
+
+      // Joins across the request table wrap, then the join and completion corrections
+      wrap_join_cases();
 
       // R5, R8: core reset across hit transfers, at three phases of the cycle; hit port closed until enable
       traffic_materials = 4'b0011;
