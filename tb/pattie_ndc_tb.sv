@@ -2496,6 +2496,35 @@ module pattie_ndc_tb;
       expect_case_tiles(first, tiles, what);
     endtask
 
+    // Z takes a new coarse tile and A a new fine tile. B joins Z's tile while its fine taps hit,
+    // so A waits for a fine entry and B only for an older coarse one, which completes first.
+    // The three are accepted back to back, and 128 cases put A in every slot with B in the next.
+    task slot_pair_case();
+      int fine_u;
+      int fine_v;
+      int coarse_u;
+      int coarse_v;
+      int first;
+      logic [63:0] hits [3];
+      logic [47:0] tiles [$];
+      logic [47:0] other [$];
+      fresh_tile(FINE, fine_u, fine_v);
+      fresh_tile(COARSE, coarse_u, coarse_v);
+      fill_latency = 30;
+      fill_spacing = 34;
+      first = request_log.size();
+      hits[0] = span_hit(COARSE, coarse_u, coarse_v, 1, 1, 0);
+      hits[1] = span_hit(FINE, fine_u, fine_v, 1, 1, 1);
+      hits[2] = span_hit(COARSE, coarse_u, coarse_v, 1, 1, 2);
+      foreach (hits[i])
+        send(hits[i]);
+      wait_drained(5000);
+      grid_tiles(hits[0], COARSE, tiles);
+      grid_tiles(hits[1], FINE, other);
+      tiles.push_back(other[0]);
+      expect_case_tiles(first, tiles, "slot pair");
+    endtask
+
     task wrap_join_cases();
       $display("wrap joins, from core cycle %0d", cycle);
       wait_drained(5000);
@@ -2518,6 +2547,10 @@ module pattie_ndc_tb;
       for (int grid = 0; grid < 2; grid++)
         for (int delay = 0; delay <= 20; delay++)
           completion_case(grid, delay);
+      $display("slot pairs, from core cycle %0d", cycle);
+      warm_up();
+      repeat (128)
+        slot_pair_case();
       fill_latency = 12;
       fill_spacing = 0;
       expect_read(ERROR, 32'h0, "ERROR after the wrap joins");
