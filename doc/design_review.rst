@@ -418,7 +418,9 @@ among their worst paths.
        query, so the gates' arcs stay unresolved.
      - timer at FF in the shift mode: 1,280 unconstrained endpoints
        before, none after, with 14.7 ps of hold at the gated scan inputs;
-       ``make views-check``
+       ``make views-check`` in signoff_7 (no unconstrained endpoint in
+       either mode at SS or FF) and its case with the value back on
+       ``scan_en``, which is rejected
    * - L2
      - Sign-off reads a copy of the SEQ library in which the ICG cells'
        conditional falling arc has no ``when``, so it and the open timer

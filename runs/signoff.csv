@@ -17,5 +17,5 @@ pattie_ndc,period_ns,0.943
 pattie_ndc,power_mw,70.8646
 pattie_ndc,setup_slack_ns,0.017329
 pattie_ndc,synth_cells,72119
-pattie_ndc,timed_endpoints,48298
+pattie_ndc,timed_endpoints,48439
 pattie_ndc,wire_length_um,747945
