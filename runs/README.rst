@@ -270,3 +270,41 @@ taps. Each run that decided something has its own record.
      - 0
      - 14,212
      - release_1_0_1
+   * - signoff_6, clean checkout of 43bb130 beside the locked files
+     - release 1.1's miss unit, synthesis to GDS and sign-off, SIGNOFF PASS
+       (lock compared)
+     - 17.3 ps (func SS)
+     - 0
+     - 13.0 ps (func FF); 13.0 ps (shift FF)
+     - 0
+     - 0
+     - 12,340
+     - release_1_1
+   * - release run on the signoff_6 build
+     - sign-off with ``--release``, SIGNOFF PASS
+     - 17.3 ps (func SS)
+     - 0
+     - 13.0 ps (func FF); 13.0 ps (shift FF)
+     - 0
+     - 0
+     - 12,340
+     - release_1_1
+   * - signoff_7, clean checkout of 880edb7 beside the locked limits
+     - shift case value on the scan flip-flops' ``SE`` pins, synthesis to
+       GDS and sign-off, SIGNOFF PASS; layout equal to signoff_6's
+     - 17.3 ps (func SS)
+     - 0
+     - 13.0 ps (func FF); 13.0 ps (shift FF)
+     - 0
+     - 0
+     - 12,340
+     - release_1_1_1
+   * - release run on the signoff_7 build
+     - sign-off with ``--release``, SIGNOFF PASS, record 22 of 22
+     - 17.3 ps (func SS)
+     - 0
+     - 13.0 ps (func FF); 13.0 ps (shift FF)
+     - 0
+     - 0
+     - 12,340
+     - release_1_1_1
