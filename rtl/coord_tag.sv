@@ -59,22 +59,27 @@ module coord_tag (
   localparam logic [1:0] KIND_NEW = 2'd0;
 
   // SLOTS AND IN-FLIGHT COUNT
+  // retire is registered, so the count takes a result one cycle after its
+  // transfer. Status and the idle check read the count less that pulse, and
+  // the hit port's limit uses the count alone, one high for that cycle.
   logic [6:0] next_slot;
+  logic [7:0] inflight;
   logic [7:0] inflight_next;
   logic       accept;
 
   assign accept = hit_valid && hit_ready;
-  assign inflight_next = stat_inflight + 8'(accept) - 8'(retire);
+  assign inflight_next = inflight + 8'(accept) - 8'(retire);
+  assign stat_inflight = inflight - 8'(retire);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       next_slot <= 7'd0;
       oldest_slot <= 7'd0;
-      stat_inflight <= 8'd0;
+      inflight <= 8'd0;
     end else begin
       next_slot <= next_slot + 7'(accept);
       oldest_slot <= oldest_slot + 7'(retire);
-      stat_inflight <= inflight_next;
+      inflight <= inflight_next;
     end
   end
 
