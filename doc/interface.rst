@@ -125,7 +125,8 @@ Hit record
 
 A hit is accepted while the enable bit is set, fewer than 128 hits are in
 flight, and no retry is pending inside the block (the plan's Miss handling
-section). ``hit_ready`` may therefore fall for a few cycles at any time.
+section). ``hit_ready`` can stay low for as long as retries are pending,
+several hundred cycles under heavy missing traffic.
 
 Result
 ~~~~~~
