@@ -346,7 +346,8 @@ clears and when each port closes and opens again.
      - 4 ``clk_reg`` cycles low
 
 The fill source must be reset with the core, since requests in flight are
-dropped. The two may be asserted in any order or together.
+dropped. The two may be asserted in any order or together. At power-up
+``rst_reg_n`` must fall before ``rst_core_n`` rises.
 
 Power
 -----

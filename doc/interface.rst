@@ -357,14 +357,16 @@ ignores the request flag while that copy of the reset lasts, from edge 3 of
 new access then and holds its acknowledge low, but an access that it took
 before is still finished whole. The register side has cleared the request
 flag by edge 3 of ``clk_reg``, before the shortest reset ends, so at power-up
-the core never acts on a request flag left at a random value.
+the core never acts on a request flag left at a random value, provided that
+the resets keep the power-up order given under Both resets.
 
 - Minimum length: 4 ``clk_reg`` cycles low.
 
 Both resets
 ~~~~~~~~~~~
 
-Both may be asserted together or overlapping, in any order. The block is
+Both may be asserted together or overlapping, in any order. At power-up
+``rst_reg_n`` must fall before ``rst_core_n`` rises. The block is
 ready when both are released and their own exits have passed. No port
 accepts a transfer while the logic behind it is in reset: the register port
 acknowledges no access that the core has not finished before its reset,

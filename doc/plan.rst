@@ -774,7 +774,9 @@ pin. ``rst_reg_n`` is also synchronized into the core domain
 (``u_rst_reg_core``), and the core takes no request while it is asserted.
 Without that, a core that leaves reset before the ``clk_reg`` side has
 cleared its request flag at power-up would run a command with a random
-address. Reset effects and minimum lengths are in the interface note.
+address. The copy guards only a core that leaves reset after the copy is
+asserted, hence an order of the two resets at power-up. Reset effects, that
+order and minimum lengths are in the interface note.
 
 The layout meets setup at SS before its last step. That step, an ECO on
 the routed database, then adds margin with useful skew: a register that
