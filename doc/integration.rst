@@ -340,7 +340,8 @@ clears and when each port closes and opens again.
      - minimum length
    * - ``rst_core_n``
      - ``clk_core``
-     - 8 ``clk_core`` cycles low
+     - 8 ``clk_core`` cycles and 3 ``clk_reg`` cycles low (16 ``clk_core``
+       cycles at the rated periods)
    * - ``rst_reg_n``
      - ``clk_reg`` (and a copy in ``clk_core``)
      - 4 ``clk_reg`` cycles low

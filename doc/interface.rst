@@ -335,7 +335,11 @@ is dropped, and the replay below writes it.
 - Exit: the registers leave reset at edge 3 after ``rst_core_n`` rises.
   ``fill_ready`` is high just after edge 3, so the first fill transfer can be
   on edge 4. ``hit_ready`` stays low until ``enable`` is written.
-- Minimum length: 8 ``clk_core`` cycles low.
+- Minimum length: at least 8 ``clk_core`` cycles and 3 ``clk_reg`` cycles
+  low (16 ``clk_core`` cycles at the rated periods). The ``clk_reg`` part
+  lets the register side finish a read that it saw acknowledged just before
+  the reset, so that the core does not perform the read again and rewrite
+  its read-data register while the register side copies it.
 - A register access in flight is not lost: the core performs it once it is
   out of reset. An access that the core finished but the register side had
   not yet seen acknowledged is performed again. A slice-7 write then commits
