@@ -279,7 +279,9 @@ The port registers of ``clk_core`` lie within 7.3 ps of the mean arrival.
 The timing models carry these latencies, so the top's tree should balance the
 block's clock pins against its own registers with them. The two clocks are
 asynchronous to each other; the register port crosses with a handshake
-(interface, Register port).
+(interface, Register port). Either clock may run slower than its rated
+period, at any ratio, with each reset held for its minimum in both clocks'
+cycles (Resets below).
 
 Port budgets
 ------------
@@ -344,7 +346,7 @@ clears and when each port closes and opens again.
        cycles at the rated periods)
    * - ``rst_reg_n``
      - ``clk_reg`` (and a copy in ``clk_core``)
-     - 4 ``clk_reg`` cycles low
+     - 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles low
 
 The fill source must be reset with the core, since requests in flight are
 dropped. The two may be asserted in any order or together. At power-up

@@ -186,10 +186,10 @@ The register port is a four-phase handshake on ``clk_reg``:
 
 The block never raises ``reg_ack`` unless ``reg_req`` is high, and a raised
 ``reg_ack`` stays high until ``reg_req`` is low. An access takes about six
-``clk_reg`` cycles. A write takes effect in the core before ``reg_ack``
-rises. The host holds ``reg_req`` low while it asserts ``rst_reg_n``.
-Addresses count 32-bit registers. A base register may hold any byte
-address, and the request address wraps modulo 2^48.
+``clk_reg`` cycles at the rated periods. A write takes effect in the core
+before ``reg_ack`` rises. The host holds ``reg_req`` low while it asserts
+``rst_reg_n``. Addresses count 32-bit registers. A base register may hold
+any byte address, and the request address wraps modulo 2^48.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,10 @@ flag by edge 3 of ``clk_reg``, before the shortest reset ends, so at power-up
 the core never acts on a request flag left at a random value, provided that
 the resets keep the power-up order given under Both resets.
 
-- Minimum length: 4 ``clk_reg`` cycles low.
+- Minimum length: at least 4 ``clk_reg`` cycles and 4 ``clk_core`` cycles
+  low (7 ``clk_core`` cycles in the smaller build). The ``clk_core`` part
+  holds the core's copy until a store access that the core took just before
+  it has finished, so that its acknowledge stays low.
 
 Both resets
 ~~~~~~~~~~~
