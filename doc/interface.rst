@@ -305,6 +305,9 @@ Order where requests meet
        and ``hit_ready`` follows ``enable`` one core cycle later. ``BASE`` writes and ``invalidate`` are refused (see above).
    * - A fill beat with no request outstanding
      - Dropped, ``ERROR.fill`` set.
+   * - A fill beat with no request outstanding in the core cycle in which a
+       write clears ``ERROR.fill``
+     - The bit stays set.
    * - Results of several hits ready at once
      - They leave in acceptance order.
 
