@@ -272,8 +272,9 @@ Configuration rules
   after changing any ``BASE`` register or the texture memory behind it.
 - An invalidate, and a write to any ``BASE`` register, is carried out only
   while the block is idle: ``enable`` is 0 and no hit is in flight. Otherwise
-  it is ignored and sets ``ERROR.refused``. The write of ``CTRL`` that sets
-  ``invalidate`` applies its ``enable`` bit after the idle check.
+  it is ignored and sets ``ERROR.refused``. The idle check is made in the
+  core cycle in which the write takes effect, with the ``enable`` bit as it
+  was before.
 - ``SHIFT`` may be written at any time. A hit of that material in flight
   during the write may use either value.
 
