@@ -261,6 +261,8 @@ A commit or read takes the next store cycle and holds the decoder for that
 cycle. A material's weights may be rewritten only while none of its hits is
 in flight. A hit of that material decoded during the reload uses an undefined
 mix of old and new words. Hits of other materials are decoded exactly.
+Words 12 to 15 of a material are never read by the decoder and may be
+written at any time.
 
 Configuration rules
 ~~~~~~~~~~~~~~~~~~~
