@@ -82,7 +82,8 @@ captured by a register at the port.
      - in, in, out
      - 1, 16, 16
      - both
-     - scan shift; ``scan_en`` is 0 in functional use
+     - scan shift; ``scan_en`` is 0 in functional use. ``scan_in`` is
+       ignored while ``scan_en`` is 0.
 
 Valid/ready ports
 ~~~~~~~~~~~~~~~~~
