@@ -218,11 +218,19 @@ Every signal below is driven from a register unless noted.
      - ``SHIFT[m]`` in bits ``8m+7:8m``
    * - ``stat_inflight[7:0]``, ``stat_entries[4:0]``, ``fill_error``
      - front end to ``u_reg_file``
-     - status; ``fill_error`` is a pulse
+     - status. ``stat_inflight`` gives the hits in flight after the last
+       edge, as the in-flight register less the ``retire`` pulse.
+       ``fill_error`` is a pulse.
    * - ``wst_req``, ``wst_we``, ``wst_word[5:0]``, ``wst_wdata[255:0]``;
        ``wst_done``, ``wst_rdata[255:0]``
      - ``u_reg_file`` to ``u_mac_array``; back
-     - a store access from the register port, held until ``wst_done``
+     - a store access from the register port. ``wst_done`` is high for one
+       cycle, with ``wst_rdata`` valid for a read, and ``wst_req`` falls at
+       the edge that takes it.
+   * - ``reset_core``, ``reset_reg``, ``reset_reg_core``
+     - ``u_rst_core`` to the core units, ``u_rst_reg`` to ``u_reg_port``,
+       ``u_rst_reg_core`` to ``u_reg_file`` (``port_reset``)
+     - Every unit's reset is active high and synchronous.
 
 Pipeline
 --------
