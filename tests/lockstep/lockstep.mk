@@ -4,6 +4,10 @@
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_RELEASE := f7c0feb
 
+# The release counts a hit in flight until the edge after its result's transfer, so STATUS can read one high and
+# an invalidate just after the last transfer is refused. The reference takes the current RTL's mend as a patch.
+LOCKSTEP_REF_PATCH := tests/cases/lockstep/inflight_mend.patch
+
 # BROKEN COPIES
 # Each must be rejected: bank-read credits starting at 1 instead of 2, the youngest pending entry picked by entry
 # number without the wrap at the head, and the pending-entry search on the uncorrected lookup class.
@@ -30,8 +34,9 @@ LOCKSTEP_BREAK += ;; coord_tag.sv:s/lk_done_set_eq\[tap\] <= look_set\[4\*tap +:
 
 # lockstep_run NAME,TESTS,SEEDS,CYCLES runs the bench tests (all: every test that design.json lists), one random
 # run of CYCLES core cycles a seed and the directed traffic, then the broken copies.
-lockstep_run = SIM="$(SIM)" LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) LOCKSTEP_TESTS="$(2)" LOCKSTEP_SEEDS="$(3)" \
-  LOCKSTEP_CYCLES=$(4) LOCKSTEP_BREAK="$(LOCKSTEP_BREAK)" tests/lockstep/run.sh $(LOCKSTEP_DIR)/$(1)
+lockstep_run = SIM="$(SIM)" LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) LOCKSTEP_REF_PATCH=$(LOCKSTEP_REF_PATCH) \
+  LOCKSTEP_TESTS="$(2)" LOCKSTEP_SEEDS="$(3)" LOCKSTEP_CYCLES=$(4) LOCKSTEP_BREAK="$(LOCKSTEP_BREAK)" \
+  tests/lockstep/run.sh $(LOCKSTEP_DIR)/$(1)
 
 .PHONY: lockstep lockstep-ci
 

@@ -6,6 +6,7 @@ seeds=${LOCKSTEP_SEEDS:?}
 cycles=${LOCKSTEP_CYCLES:?}
 release=${LOCKSTEP_RELEASE:?}
 break_expression=${LOCKSTEP_BREAK:-}
+ref_patch=${LOCKSTEP_REF_PATCH:?}
 here=$(dirname "$0")
 
 if [ -z "${SIM:-}" ]; then
@@ -18,7 +19,23 @@ passed=0
 failed=0
 
 # REFERENCE AND CURRENT DESIGN
+# The reference is the release with the patch applied, checked against the release as shipped.
+python3 "$here/prepare.py" --prefix ref_ --commit "$release" "$out/release" || exit 1
 python3 "$here/prepare.py" --prefix ref_ --commit "$release" "$out/ref" || exit 1
+rm -f "$out/ref"/*.rej
+if ! patch --fuzz=0 --no-backup-if-mismatch -s -p2 -d "$out/ref" < "$ref_patch"; then
+  echo "LOCKSTEP FAIL: $ref_patch does not apply to the release at $release"
+  exit 1
+fi
+patched=0
+for file in "$out/release"/*.sv; do
+  cmp -s "$file" "$out/ref/$(basename "$file")" || patched=$((patched + 1))
+done
+if [ "$patched" -eq 0 ]; then
+  echo "LOCKSTEP FAIL: $ref_patch changes nothing in the release"
+  exit 1
+fi
+echo "LOCKSTEP reference patched with $ref_patch: $patched files changed"
 python3 "$here/prepare.py" --prefix new_ "$out/new" || exit 1
 mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 if [ ${#bench_files[@]} -eq 0 ]; then
