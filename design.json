@@ -61,6 +61,7 @@
       "+test=virus",
       "+test=mixed",
       "+test=regport",
+      "+test=inflight",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",

@@ -167,6 +167,7 @@ module pattie_ndc_tb;
   int requests_at_reset = 0;                 // table entry 0 from the last core reset
   int beat_count = 0;
   int last_latency = 0;
+  longint last_result_cycle = 0;
   bit record_results = 0;
   longint result_cycles [$];
   real beat_times [$];
@@ -202,6 +203,8 @@ module pattie_ndc_tb;
   bit spurious_beat = 0;
   bit spurious_in_port = 0;
   bit traffic_on = 0;
+  bit paired_flow = 0;                       // hits offered only as results leave
+  int paired_count = 0;
   bit traffic_cached = 0;
   logic [3:0] traffic_materials = 4'b0111;
   int traffic_hot_percent = 70;
@@ -312,6 +315,7 @@ module pattie_ndc_tb;
                      result_count, data, entry.expected, entry.hit, entry.accept_cycle));
     need_tiles(entry.hit, -1);
     last_latency = int'(cycle) - int'(entry.accept_cycle);
+    last_result_cycle = cycle;
     result_count++;
     if (record_results) begin
       result_cycles.push_back(cycle);
@@ -491,7 +495,7 @@ module pattie_ndc_tb;
     // Hit source
     if (traffic_on && hit_queue.size() < 2 && hit_queue.size() + inflight.size() < traffic_depth)
       hit_queue.push_back(traffic_hit());
-    if (hit_valid !== 1'b1 || hit_taken) begin
+    if (!paired_flow && (hit_valid !== 1'b1 || hit_taken)) begin
       if (hit_queue.size() > 0 && !chance(RNG_HIT, hit_gap_percent)) begin
         hit_valid <= 1'b1;
         hit_data <= hit_queue.pop_front();
@@ -502,10 +506,12 @@ module pattie_ndc_tb;
 
     // Result and request sinks
     if (sinks_wait) begin
-      res_ready <= !res_hold && res_valid === 1'b1 && !res_taken && chance(RNG_RES, res_ready_percent);
+      if (!paired_flow)
+        res_ready <= !res_hold && res_valid === 1'b1 && !res_taken && chance(RNG_RES, res_ready_percent);
       req_ready <= req_valid === 1'b1 && !req_taken && chance(RNG_REQ, req_ready_percent);
     end else begin
-      res_ready <= !res_hold && chance(RNG_RES, res_ready_percent);
+      if (!paired_flow)
+        res_ready <= !res_hold && chance(RNG_RES, res_ready_percent);
       req_ready <= chance(RNG_REQ, req_ready_percent);
     end
 
@@ -528,6 +534,23 @@ module pattie_ndc_tb;
       end else begin
         fill_valid <= 1'b0;
       end
+    end
+  end
+
+  // PAIRED HITS AND RESULTS
+
+  // Outputs are registered, so at the falling edge they show what the next rising edge samples. A result is
+  // taken only where a hit is accepted at the same edge, which keeps the hits in flight at paired_count.
+  always @(negedge clk_core) begin : paired_side
+    bit pair;
+    if (paired_flow) begin
+      if (inflight.size() != paired_count)
+        fail($sformatf("%0d hits in flight while results and hits are paired, expected %0d", inflight.size(), paired_count));
+      pair = rst_core_n === 1'b1 && hit_ready === 1'b1 && res_valid === 1'b1 && hit_queue.size() > 0;
+      res_ready <= pair;
+      hit_valid <= pair;
+      if (pair)
+        hit_data <= hit_queue.pop_front();
     end
   end
 
@@ -1354,6 +1377,184 @@ module pattie_ndc_tb;
         reg_write(CTRL, 32'h1);
       end
       wait_drained(20000);
+    endtask
+
+    // INFLIGHT
+
+    task wait_inflight(int count, int limit);
+      int waited;
+      waited = 0;
+      while (inflight.size() != count || hit_queue.size() > 0 || hit_valid === 1'b1) begin
+        wait_core(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%0d hits in flight, expected %0d", inflight.size(), count));
+          return;
+        end
+      end
+    endtask
+
+    function logic [63:0] cached_hit();
+      return new_hit(random_below(RNG_MAIN, 2), random_below(RNG_MAIN, 15), random_below(RNG_MAIN, 15),
+                     random_below(RNG_MAIN, 15), random_below(RNG_MAIN, 15));
+    endfunction
+
+    // Each round holds the results until the hits are decoded, then pairs every result with a new hit: the held
+    // results leave back to back, and then the new hits as they are decoded. STATUS is read back to back.
+    task inflight_status(int count, int rounds);
+      logic [31:0] data;
+      logic [31:0] first_wrong;
+      int reads;
+      int wrong;
+      bit reading;
+      res_hold = 1;
+      for (int n = 0; n < count; n++)
+        send(cached_hit());
+      wait_inflight(count, 2000);
+      reads = 0;
+      wrong = 0;
+      first_wrong = '0;
+      reading = 1;
+      fork
+        while (reading) begin
+          reg_read(STATUS, data);
+          reads++;
+          if (data !== 32'(count)) begin
+            if (wrong == 0)
+              first_wrong = data;
+            wrong++;
+          end
+        end
+        begin
+          for (int r = 0; r < rounds; r++) begin
+            wait_core(16 * count + 100);
+            paired_count = count;
+            paired_flow = 1;
+            for (int n = 0; n < 2 * count; n++)
+              send(cached_hit());
+            while (hit_queue.size() > 0)
+              wait_core(1);
+            wait_core(2);
+            paired_flow = 0;
+          end
+          reading = 0;
+        end
+      join
+      if (wrong > 0)
+        fail($sformatf("STATUS read %h (first of %0d wrong reads of %0d) with %0d hits in flight", first_wrong, wrong,
+                       reads, count));
+      $display("inflight: %0d STATUS reads with %0d hits in flight, %0d results paired with hits", reads, count,
+               2 * count * rounds);
+      res_hold = 0;
+      wait_drained(20000);
+    endtask
+
+    // Material 0, one fine and one coarse tile, fractions 0
+    function logic [63:0] idle_probe();
+      next_tag = next_tag + 14'd1;
+      return make_hit(next_tag, 2'd0, coordinate(4 * 20 + 1, 0), coordinate(4 * 20 + 1, 0),
+                      11'(coordinate(4 * 5 + 1, 0)), 11'(coordinate(4 * 5 + 1, 0)));
+    endfunction
+
+    // One hit in flight since enable was cleared, its result held. CTRL = 3 is written and the result released
+    // delay cycles after reg_req rises. hit_ready rises one cycle after the edge at which the write took effect,
+    // and the invalidate is carried out only if the result left at an earlier edge.
+    task idle_point(int delay, ref int order_counts [4]);
+      logic [47:0] tiles [8];
+      logic [31:0] data;
+      int distinct;
+      int requests_before;
+      longint ready_edge;
+      longint effect_edge;
+      longint result_edge;
+      bit refused;
+      int order;
+
+      hit_tiles(idle_probe(), tiles);
+      distinct = 0;
+      for (int i = 0; i < 8; i++) begin
+        bit seen;
+        seen = 0;
+        for (int j = 0; j < i; j++)
+          if (tiles[j] == tiles[i])
+            seen = 1;
+        if (!seen)
+          distinct++;
+      end
+
+      res_hold = 1;
+      send(idle_probe());
+      wait_inflight(1, 2000);
+      reg_write(CTRL, 32'h0);
+      while (fill_jobs.size() > 0)
+        wait_core(1);
+      wait_core(60);
+
+      requests_before = request_count;
+      ready_edge = 0;
+      fork
+        reg_write(CTRL, 32'h3);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (delay) @(posedge clk_core);
+          @(negedge clk_core);
+          res_hold = 0;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          while (hit_ready !== 1'b1)
+            @(negedge clk_core);
+          ready_edge = cycle;
+        end
+      join
+      while (inflight.size() > 0)
+        wait_core(1);
+
+      effect_edge = ready_edge - 1;
+      result_edge = last_result_cycle;
+      refused = result_edge >= effect_edge;
+      order = result_edge < effect_edge - 1 ? 0 : result_edge == effect_edge - 1 ? 1 : result_edge == effect_edge ? 2 : 3;
+      order_counts[order]++;
+      reg_read(ERROR, data);
+      if (data !== {30'b0, refused, 1'b0})
+        fail($sformatf("ERROR %h after an invalidate at edge %0d with the last result at edge %0d, expected refused %0d",
+                       data, effect_edge, result_edge, refused));
+      expect_read(CTRL, 32'h1, "CTRL after an invalidate with enable");
+      if (data[1])
+        reg_write(ERROR, 32'h2);
+
+      // The probe's tiles are fetched again only after an invalidate
+      send(idle_probe());
+      wait_drained(2000);
+      if (request_count - requests_before != (refused ? 0 : distinct))
+        fail($sformatf("%0d requests after an invalidate at edge %0d with the last result at edge %0d, expected %0d",
+                       request_count - requests_before, effect_edge, result_edge, refused ? 0 : distinct));
+    endtask
+
+    task run_inflight();
+      int order_counts [4];
+      setup(WEIGHTS_RANDOM, 1);
+
+      // Warm up
+      for (int m = 0; m < 2; m++)
+        for (int t = 0; t < 16; t++)
+          send(new_hit(m, 4 * (t % 4) + 1, 4 * (t / 4) + 1, 4 * (t % 4) + 1, 4 * (t / 4) + 1));
+      wait_drained(20000);
+
+      // STATUS while results leave
+      inflight_status(46, 3);
+      inflight_status(10, 2);
+      inflight_status(100, 2);
+
+      // Idle check against the last result's transfer
+      order_counts = '{0, 0, 0, 0};
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = 0; delay < 24; delay++)
+          idle_point(delay, order_counts);
+      $display("inflight: invalidates with the last result before the edge before %0d, at the edge before %0d, at the same edge %0d, after %0d",
+               order_counts[0], order_counts[1], order_counts[2], order_counts[3]);
+      if (order_counts[1] == 0 || order_counts[2] == 0)
+        fail("the idle sweep never put the last result at the edge before the invalidate or at its edge");
     endtask
 
     // RESET_CORE
@@ -2814,6 +3015,7 @@ module pattie_ndc_tb;
       "virus": steps.run_virus();
       "mixed": steps.run_mixed();
       "regport": steps.run_regport();
+      "inflight": steps.run_inflight();
       "reset_core": steps.run_reset_core();
       "reset_reg": steps.run_reset_reg();
       "reset_both": steps.run_reset_both();
