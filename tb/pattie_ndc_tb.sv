@@ -927,6 +927,14 @@ module pattie_ndc_tb;
 
     // RESETS
 
+    // Shortest core reset in clk_core edges seen low: 8 core cycles, and 3 clk_reg cycles for the register side
+    // to finish copying its read data before the core can perform the access again.
+    function int core_reset_minimum();
+      int edges;
+      edges = int'($ceil(3.0 * reg_period_ns / period_ns - 1.0e-6));
+      return edges > 8 ? edges : 8;
+    endfunction
+
     // The reset falls and rises at a phase of its clock's cycle, never on an edge.
     task pulse_core_reset(int edges, real fall_phase, real rise_phase);
       @(posedge clk_core);
@@ -1591,7 +1599,7 @@ module pattie_ndc_tb;
           begin
             @(posedge clk_reg);
             #(0.5 * reg_period_ns * k + 0.2);
-            pulse_core_reset(8, 0.1 + 0.2 * (k % 5), 0.5);
+            pulse_core_reset(core_reset_minimum(), 0.1 + 0.2 * (k % 5), 0.5);
           end
         join
         core_reset_recover(k % 4 == 0, k % 3, traffic_materials);
@@ -1612,7 +1620,7 @@ module pattie_ndc_tb;
       shift_plan[3] = 8'h79;
 
       // Access in the first cycle after the reset ends
-      pulse_core_reset(8, 0.7, 0.9);
+      pulse_core_reset(core_reset_minimum(), 0.7, 0.9);
       reg_write(CTRL, 32'h0);
       program_materials(traffic_materials);
       reg_write(CTRL, 32'h1);
@@ -1812,12 +1820,12 @@ module pattie_ndc_tb;
       // Together and overlapping, at the minimum lengths
       for (int k = 0; k < 6; k++) begin
         case (k)
-          0: fork pulse_core_reset(8, 0.3, 0.5); pulse_reg_reset(4, 0.3, 0.5); join
-          1: fork pulse_core_reset(8, 0.2, 0.5); begin #3.1; pulse_reg_reset(4, 0.5, 0.5); end join
-          2: fork begin #5.3; pulse_core_reset(8, 0.6, 0.5); end pulse_reg_reset(4, 0.1, 0.5); join
+          0: fork pulse_core_reset(core_reset_minimum(), 0.3, 0.5); pulse_reg_reset(4, 0.3, 0.5); join
+          1: fork pulse_core_reset(core_reset_minimum(), 0.2, 0.5); begin #3.1; pulse_reg_reset(4, 0.5, 0.5); end join
+          2: fork begin #5.3; pulse_core_reset(core_reset_minimum(), 0.6, 0.5); end pulse_reg_reset(4, 0.1, 0.5); join
           3: fork pulse_core_reset(40, 0.5, 0.5); begin #5.7; pulse_reg_reset(4, 0.4, 0.5); end join
-          4: fork begin #7.9; pulse_core_reset(8, 0.4, 0.5); end pulse_reg_reset(10, 0.2, 0.5); join
-          default: fork pulse_core_reset(8, 0.9, 0.1); pulse_reg_reset(4, 0.9, 0.1); join
+          4: fork begin #7.9; pulse_core_reset(core_reset_minimum(), 0.4, 0.5); end pulse_reg_reset(10, 0.2, 0.5); join
+          default: fork pulse_core_reset(core_reset_minimum(), 0.9, 0.1); pulse_reg_reset(4, 0.9, 0.1); join
         endcase
         core_reset_recover(k % 2 == 0, k % 4, traffic_materials);
         wait_core(100);
@@ -1836,7 +1844,7 @@ module pattie_ndc_tb;
             repeat (k / 2) @(posedge clk_reg);
             fork
               pulse_reg_reset(4, (k % 2 != 0) ? 0.55 : 0.05, 0.5);
-              pulse_core_reset(8, 0.3, 0.5);
+              pulse_core_reset(core_reset_minimum(), 0.3, 0.5);
             join
           end
         join
@@ -2917,7 +2925,7 @@ module pattie_ndc_tb;
       traffic_on = 1;
       for (int k = 0; k < 3; k++) begin
         wait_core(40);
-        pulse_core_reset(8, 0.05 + 0.45 * k, 0.5);
+        pulse_core_reset(core_reset_minimum(), 0.05 + 0.45 * k, 0.5);
         wait_core_ready();
         wait_core(60);
         program_materials(4'b1111);
@@ -2933,7 +2941,7 @@ module pattie_ndc_tb;
           begin
             @(posedge clk_reg);
             #(reg_period_ns * (1 + 2 * k) + 0.3);
-            pulse_core_reset(8, 0.5, 0.5);
+            pulse_core_reset(core_reset_minimum(), 0.5, 0.5);
           end
         join
         core_reset_recover(0, 0, 4'b1111);
