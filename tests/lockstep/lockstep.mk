@@ -5,8 +5,10 @@ LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_RELEASE := f7c0feb
 
 # The release counts a hit in flight until the edge after its result's transfer, so STATUS can read one high and
-# an invalidate just after the last transfer is refused. The reference takes the current RTL's mend as a patch.
+# an invalidate just after the last transfer is refused. The reference takes the current RTL's mend as a patch, and
+# the release as shipped must differ from the current design on the bench test below in those two ways alone.
 LOCKSTEP_REF_PATCH := tests/cases/lockstep/inflight_mend.patch
+LOCKSTEP_RELEASE_TEST := inflight
 
 # BROKEN COPIES
 # Each must be rejected: bank-read credits starting at 1 instead of 2, the youngest pending entry picked by entry
@@ -32,11 +34,15 @@ LOCKSTEP_BREAK += ;; coord_tag.sv:s/lk_done_set_eq\[tap\] <= look_set\[4\*tap +:
   s/end else if (fill_complete\[grid\] \&\& fill_complete_entry\[5\*grid +: 5\] == wait_entry/end else if ((grid == 1 ? !fill_complete[grid] : fill_complete[grid]) \&\& fill_complete_entry[5*grid +: 5] == wait_entry/ ;; \
   s/wait_load\[slot\] = mark_waiting \&\& lk_slot == 7'(slot);/wait_load[slot] = mark_waiting \&\& {lk_slot[6:1], 1'b0} == 7'(slot);/
 
-# lockstep_run NAME,TESTS,SEEDS,CYCLES runs the bench tests (all: every test that design.json lists), one random
-# run of CYCLES core cycles a seed and the directed traffic, then the broken copies.
+# The in-flight mend taken out of the current RTL, so STATUS and the idle check read the count alone.
+LOCKSTEP_BREAK += ;; coord_tag.sv:s/assign stat_inflight = inflight - 8'(retire);/assign stat_inflight = inflight;/
+
+# lockstep_run NAME,TESTS,SEEDS,CYCLES runs the bench tests (all: every test that design.json lists), the release
+# as shipped on its bench test, one random run of CYCLES core cycles a seed and the directed traffic, then the
+# broken copies.
 lockstep_run = SIM="$(SIM)" LOCKSTEP_RELEASE=$(LOCKSTEP_RELEASE) LOCKSTEP_REF_PATCH=$(LOCKSTEP_REF_PATCH) \
-  LOCKSTEP_TESTS="$(2)" LOCKSTEP_SEEDS="$(3)" LOCKSTEP_CYCLES=$(4) LOCKSTEP_BREAK="$(LOCKSTEP_BREAK)" \
-  tests/lockstep/run.sh $(LOCKSTEP_DIR)/$(1)
+  LOCKSTEP_RELEASE_TEST=$(LOCKSTEP_RELEASE_TEST) LOCKSTEP_TESTS="$(2)" LOCKSTEP_SEEDS="$(3)" \
+  LOCKSTEP_CYCLES=$(4) LOCKSTEP_BREAK="$(LOCKSTEP_BREAK)" tests/lockstep/run.sh $(LOCKSTEP_DIR)/$(1)
 
 .PHONY: lockstep lockstep-ci
 
@@ -44,4 +50,4 @@ lockstep:
 	@$(call lockstep_run,full,all,1 2 3 4,250000)
 
 lockstep-ci:
-	@$(call lockstep_run,ci,allmiss reset_both hazards,1,60000)
+	@$(call lockstep_run,ci,allmiss reset_both hazards inflight,1,60000)

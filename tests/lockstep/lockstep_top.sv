@@ -122,8 +122,29 @@ module pattie_ndc (
     $fatal(1, "lockstep mismatch on %s", port);
   endtask
 
+  // RELEASE AS SHIPPED
+  // With +release_differences the reference is release 1.0.1 without the in-flight mend, and two differences
+  // are allowed: a STATUS read one high in the reference, and an ERROR read with refused set in the reference
+  // alone. After the refused invalidate the caches differ, so the next difference must be the current design
+  // requesting a tile again, and the run ends there.
+  localparam logic [11:0] STATUS = 12'h801;
+  localparam logic [11:0] ERROR = 12'h802;
+  bit release_differences = $test$plusargs("release_differences");
+  logic [11:0] read_address = '0;
+  longint reads = 0;
+  longint read_counted = -1;
+  int status_high = 0;
+  real refused_ns = 0.0;
+  bit refused_seen = 0;
+  bit ack_last = 0;
+
   always @(negedge clk_core) begin
     core_cycles++;
+    if (release_differences && refused_seen && req_valid === 1'b1 && ref_req_valid === 1'b0) begin
+      $display("LOCKSTEP RELEASE DIFFERS: %0d STATUS reads one high, then ERROR.refused in release 1.0.1 alone at %0.3f ns, then a tile request that it does not send at %0.3f ns",
+               status_high, refused_ns, $realtime);
+      $finish;
+    end
     if (hit_ready !== ref_hit_ready)
       mismatch("hit_ready", "clk_core", 256'(hit_ready), 256'(ref_hit_ready));
     if (res_valid !== ref_res_valid)
@@ -144,17 +165,37 @@ module pattie_ndc (
     reg_cycles++;
     if (reg_ack !== ref_reg_ack)
       mismatch("reg_ack", "clk_reg", 256'(reg_ack), 256'(ref_reg_ack));
-    if (reg_rdata !== ref_reg_rdata)
-      mismatch("reg_rdata", "clk_reg", 256'(reg_rdata), 256'(ref_reg_rdata));
+    if (reg_ack === 1'b1 && !ack_last && reg_we === 1'b0) begin
+      reads++;
+      read_address = reg_addr;
+    end
+    ack_last = reg_ack === 1'b1;
+    if (reg_rdata !== ref_reg_rdata) begin
+      if (release_differences && !refused_seen && read_address == STATUS && ref_reg_rdata[31:8] === reg_rdata[31:8]
+          && ref_reg_rdata[7:0] === reg_rdata[7:0] + 8'd1) begin
+        if (read_counted != reads)
+          status_high++;
+        read_counted = reads;
+      end else if (release_differences && !refused_seen && read_address == ERROR && reg_rdata[1] === 1'b0
+                   && ref_reg_rdata === (reg_rdata | 32'h2)) begin
+        refused_seen = 1;
+        refused_ns = $realtime;
+        read_counted = reads;
+      end else if (!(release_differences && refused_seen && read_counted == reads)) begin
+        mismatch("reg_rdata", "clk_reg", 256'(reg_rdata), 256'(ref_reg_rdata));
+      end
+    end
     if (scan_out !== ref_scan_out)
       mismatch("scan_out", "clk_reg", 256'(scan_out), 256'(ref_scan_out));
   end
 
   final begin
-    if (mismatches == 0)
-      $display("LOCKSTEP PASS %0d core cycles, %0d reg cycles compared", core_cycles, reg_cycles);
-    else
+    if (mismatches != 0)
       $display("LOCKSTEP FAIL %0d mismatches in %0d core cycles, %0d reg cycles", mismatches, core_cycles, reg_cycles);
+    else if (!release_differences)
+      $display("LOCKSTEP PASS %0d core cycles, %0d reg cycles compared", core_cycles, reg_cycles);
+    else if (!refused_seen)
+      $display("LOCKSTEP RELEASE SAME: %0d STATUS reads one high and no refused invalidate in release 1.0.1 alone", status_high);
   end
 
 endmodule

@@ -7,6 +7,7 @@ cycles=${LOCKSTEP_CYCLES:?}
 release=${LOCKSTEP_RELEASE:?}
 break_expression=${LOCKSTEP_BREAK:-}
 ref_patch=${LOCKSTEP_REF_PATCH:?}
+release_test=${LOCKSTEP_RELEASE_TEST:?}
 here=$(dirname "$0")
 
 if [ -z "${SIM:-}" ]; then
@@ -19,7 +20,7 @@ passed=0
 failed=0
 
 # REFERENCE AND CURRENT DESIGN
-# The reference is the release with the patch applied, checked against the release as shipped.
+# The reference is the release with the patch applied. The release as shipped is kept beside it.
 python3 "$here/prepare.py" --prefix ref_ --commit "$release" "$out/release" || exit 1
 python3 "$here/prepare.py" --prefix ref_ --commit "$release" "$out/ref" || exit 1
 rm -f "$out/ref"/*.rej
@@ -72,6 +73,22 @@ for test in $tests; do
   $SIM $shared $reference $current "$here/lockstep_top.sv" "${bench_files[@]}" --top pattie_ndc_tb +test="$test" > "$log" 2>&1
   check_run "bench $test" "$log" $? "BENCH PASS"
 done
+
+# RELEASE AS SHIPPED
+# Without the patch the reference must differ on this bench test, and only where the patch mends it: a STATUS
+# read one high and a refused invalidate, followed by the tile request that only the current design sends.
+log=$out/release_$release_test.log
+$SIM $shared $(cat "$out/release/files.f") $current "$here/lockstep_top.sv" "${bench_files[@]}" --top pattie_ndc_tb \
+  +test="$release_test" +release_differences > "$log" 2>&1
+status=$?
+if [ "$status" -eq 0 ] && grep -q '^LOCKSTEP RELEASE DIFFERS: [1-9]' "$log" && ! grep -q 'LOCKSTEP MISMATCH' "$log"; then
+  echo "PASS release as shipped on bench $release_test: $(grep '^LOCKSTEP RELEASE DIFFERS' "$log" | sed 's/^LOCKSTEP RELEASE DIFFERS: //')"
+  passed=$((passed + 1))
+else
+  grep -m3 -E 'LOCKSTEP MISMATCH|LOCKSTEP RELEASE|BENCH FAIL|FATAL|rror' "$log"
+  echo "FAIL release as shipped on bench $release_test: exit $status, see $log"
+  failed=$((failed + 1))
+fi
 
 # RANDOM TRAFFIC
 for seed in $seeds; do
