@@ -340,6 +340,14 @@ module lockstep_directed_tb;
     end
   end
 
+  // Shortest core reset in clk_core edges: 8 core cycles, and 3 clk_reg cycles for the register side to finish
+  // copying its read data before the core can perform the access again
+  function automatic int core_reset_minimum();
+    int edges;
+    edges = int'($ceil(3.0 * reg_period_ns / core_period_ns - 1.0e-6));
+    return edges > 8 ? edges : 8;
+  endfunction
+
   // MAIN
   initial begin : main
     fork
@@ -355,7 +363,7 @@ module lockstep_directed_tb;
 
     fork
       begin
-        repeat (9) @(posedge clk_core);
+        repeat (core_reset_minimum() + 1) @(posedge clk_core);
         #(0.3);
         rst_core_n = 1'b1;
       end

@@ -384,6 +384,14 @@ module lockstep_random_tb;
   end
 
   // RESETS
+  // Shortest core reset in clk_core edges: 8 core cycles, and 3 clk_reg cycles for the register side to finish
+  // copying its read data before the core can perform the access again
+  function automatic int core_reset_minimum();
+    int edges;
+    edges = int'($ceil(3.0 * reg_period_ns / core_period_ns - 1.0e-6));
+    return edges > 8 ? edges : 8;
+  endfunction
+
   // Core resets are asserted between edges, as the input is asynchronous. A register-port reset is handed to the
   // host, which must drop its request with it.
   task automatic core_reset(int edges);
@@ -404,7 +412,7 @@ module lockstep_random_tb;
         case (random_below(RNG_RESET, 3))
           0: begin
             core_resets++;
-            core_reset(random_range(RNG_RESET, 8, 40));
+            core_reset(random_range(RNG_RESET, core_reset_minimum(), 40));
           end
           1: begin
             reg_resets++;
@@ -415,7 +423,7 @@ module lockstep_random_tb;
             both_resets++;
             reg_reset_request = random_range(RNG_RESET, 4, 12);
             repeat (random_below(RNG_RESET, 6)) @(posedge clk_core);
-            core_reset(random_range(RNG_RESET, 8, 24));
+            core_reset(random_range(RNG_RESET, core_reset_minimum(), 24));
             wait (reg_reset_request == 0);
           end
         endcase
@@ -670,7 +678,7 @@ module lockstep_random_tb;
     // Power-on reset of both domains, each at its minimum length or a little more
     fork
       begin
-        repeat (9) @(posedge clk_core);
+        repeat (core_reset_minimum() + 1) @(posedge clk_core);
         #(0.3);
         rst_core_n = 1'b1;
       end
