@@ -2957,6 +2957,13 @@ module pattie_ndc_tb;
 
   test_steps steps;
 
+  // Power-on core reset edges: 12, or the core minimum of 3 clk_reg cycles if that is longer
+  function automatic int power_on_core_edges();
+    int edges;
+    edges = int'($ceil(3.0 * reg_period_ns / period_ns - 1.0e-6));
+    return edges > 12 ? edges : 12;
+  endfunction
+
   // MAIN
 
   initial begin : main
@@ -3005,10 +3012,11 @@ module pattie_ndc_tb;
     join_none
 
     // Power-on reset, both domains
-    repeat (12) @(posedge clk_core);
+    // Each reset lasts past its minimum, so the reset checks of both ports are judged from the first access on.
+    repeat (power_on_core_edges()) @(posedge clk_core);
     #(0.4 * period_ns);
     rst_core_n = 1'b1;
-    @(posedge clk_reg);
+    repeat (2) @(posedge clk_reg);
     #(0.6 * reg_period_ns);
     rst_reg_n = 1'b1;
     steps = new();
