@@ -1,4 +1,4 @@
-// Lockstep stand-in for the top: the current design drives the ports, release 1.0.1 runs beside it.
+// Lockstep stand-in for the top: the current design drives the ports, the reference, release 1.0.1 with the in-flight mend, runs beside it.
 `timescale 1ns/1ps
 module pattie_ndc (
   // CLOCKS AND RESETS
@@ -117,7 +117,7 @@ module pattie_ndc (
 
   task automatic mismatch(string port, string clock, logic [255:0] new_value, logic [255:0] ref_value);
     mismatches++;
-    $display("LOCKSTEP MISMATCH at %0.3f ns: %s (%s cycle %0d) is %0h in the current design, %0h in release 1.0.1",
+    $display("LOCKSTEP MISMATCH at %0.3f ns: %s (%s cycle %0d) is %0h in the current design, %0h in the reference",
              $realtime, port, clock, clock == "clk_core" ? core_cycles : reg_cycles, new_value, ref_value);
     $fatal(1, "lockstep mismatch on %s", port);
   endtask
