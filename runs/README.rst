@@ -308,3 +308,25 @@ taps. Each run that decided something has its own record.
      - 0
      - 12,340
      - release_1_1_1
+   * - route_6, scratch clone of b19022e
+     - the in-flight count change, synthesis to GDS, then the whole sign-off
+       on the bench before its ``inflight`` run, SIGNOFF PASS, record 22 of
+       22
+     - 24.1 ps (func SS); 17.7 ps in the layout tool
+     - 0
+     - 13.4 ps (func FF); 13.4 ps (shift FF)
+     - 6 tracks over the adjusted capacity at global route, all with free
+       tracks
+     - 0
+     - 12,261
+     - signoff_8
+   * - signoff_8, clean checkout of c6f258c beside the locked limits
+     - synthesis to GDS and sign-off, SIGNOFF PASS (lock compared); layout
+       equal to route_6's
+     - 24.1 ps (func SS)
+     - 0
+     - 13.4 ps (func FF); 13.4 ps (shift FF)
+     - as route_6
+     - 0
+     - 12,261
+     - signoff_8
