@@ -4,10 +4,11 @@ Integration notes
 The block is one flat hard macro, ``pattie_ndc``, drawn as an L of
 283.392 x 190.080 um less its north-east quarter. The notch corner is at
 (141.696, 95.040) um and belongs to the neighbouring block. These notes give
-what the cluster top needs from the views. The figures come from the sixth
-sign-off run (signoff_6, ``runs/release_1_1.rst``), ``make signoff`` from a
-clean checkout of commit 43bb130, which carries the release 1.1 miss unit
-and its layout (``runs/route_5.rst``).
+what the cluster top needs from the views. The figures come from the eighth
+sign-off run (signoff_8, ``runs/signoff_8.rst``), ``make signoff`` from a
+clean checkout of commit c6f258c, which carries the mended in-flight count
+that STATUS and the idle check read. Its layout was built again from
+synthesis at the frozen outline.
 
 Views
 -----
@@ -90,11 +91,11 @@ maximum over the registers, at zero input slew):
      - SS
      - FF
    * - ``clk_core``
-     - 237.2 to 263.6 ps
-     - 147.5 to 167.5 ps
+     - 227.0 to 252.6 ps
+     - 138.8 to 157.1 ps
    * - ``clk_reg``
-     - 50.7 to 53.9 ps
-     - 31.7 to 33.8 ps
+     - 51.6 to 54.7 ps
+     - 32.0 to 34.2 ps
 
 The layout tool leaves the exceptions between the two clocks out of the
 models, which can only make them tighter.
@@ -114,8 +115,8 @@ each 2 um bin coloured by its worst drop from 0 to 15.1 mV (the bar at the
 virus power), pads outlined in white.
 
 The activity is a VCD of every net of the final netlist (scope
-``pattie_ndc_tb/dut``) over the power-virus window, 22,913.486 to
-25,403.006 ns, and the window file gives these times with the test, seed and
+``pattie_ndc_tb/dut``) over the power-virus window, 22,922.916 to
+25,412.436 ns, and the window file gives these times with the test, seed and
 core period. ``scripts/virus_activity.sh`` runs the testbench's ``virus`` test
 on the final netlist with the kit's cell models in the simulator, once in full
 to take the window that the testbench prints and once more with the dump. Both
@@ -132,9 +133,8 @@ use, and writes what each read found to ``views_check.log`` in the views
 folder. A read fails on an error, on a finding of its own, on a warning that
 names a view file (a Liberty, LEF or SPEF line that could not be read) and on
 a constraint that matches nothing, the same messages that fail a flow stage.
-The figures below are from the views of the final layout that the seventh
-sign-off run judged, written and read by that run's ``make signoff``. That
-layout is the one of release 1.1, equal to it byte for byte.
+The figures below are from the views of the final layout that the eighth
+sign-off run judged, written and read by that run's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -151,34 +151,34 @@ layout is the one of release 1.1, equal to it byte for byte.
    * - netlist
      - layout tool: read and linked with the cell and macro LEFs, ports
        compared with the abstract's pins
-     - 90,092 cells and 11 macros, no filler or tap, 572 ports equal to the
+     - 88,808 cells and 11 macros, no filler or tap, 572 ports equal to the
        abstract's pins in name and direction
    * - timing models
      - timer: each model under a wrapper top with both clocks on its ports,
        zero port delays, clock latency and ``report_checks``
-     - clock latency 237.2 to 263.6 ps (``clk_core``) and 50.7 to 53.9 ps
-       (``clk_reg``) at SS, 147.5 to 167.5 ps and 31.7 to 33.8 ps at FF;
-       setup slack 489.6 ps at SS and 698.9 ps at FF, hold slack 43.2 ps at
-       SS and 24.9 ps at FF, all at the ports
+     - clock latency 227.0 to 252.6 ps (``clk_core``) and 51.6 to 54.7 ps
+       (``clk_reg``) at SS, 138.8 to 157.1 ps and 32.0 to 34.2 ps at FF;
+       setup slack 488.0 ps at SS and 694.0 ps at FF, hold slack 50.3 ps at
+       SS and 24.1 ps at FF, all at the ports
    * - netlist, parasitics and mode constraints
      - timer: netlist linked, SPEF, each mode's SDC, ``check_setup -verbose``
        and ``report_checks`` at SS and FF
-     - every loaded net annotated (273 unused adder outputs, which drive
+     - every loaded net annotated (266 unused adder outputs, which drive
        nothing, have no parasitics); ``check_setup`` clean in both modes at
        both corners; slack in the table below
    * - activity
      - layout tool: netlist at SS with the functional SDC and the SPEF, the
        VCD with its scope, ``report_power``
-     - the window 22,913.486 to 25,403.006 ns, as sign-off's power check
-       read it; 381,148 pins get activity from the dump and none is left
-       without; 48.7 mW at SS with the macros' Liberty power alone, where
-       sign-off found 70.9 mW with the specification's macro figures added
+     - the window 22,922.916 to 25,412.436 ns, as sign-off's power check
+       read it; 375,631 pins get activity from the dump and none is left
+       without; 48.6 mW at SS with the macros' Liberty power alone, where
+       sign-off found 70.8 mW with the specification's macro figures added
    * - layout and drop data
      - KLayout, and the voltage files read by Python
      - one top cell, ``pattie_ndc``, of 283.392 x 190.080 um and 201 cells,
        177 standard cells equal to their library layout and the three SRAM
-       macro cells empty; 590,200 nodes a rail, worst drop 12.35 mV (1.96%)
-       on VDD and 10.51 mV (1.67%) on VSS
+       macro cells empty; 591,636 nodes a rail, worst drop 12.38 mV (1.97%)
+       on VDD and 9.86 mV (1.57%) on VSS
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +189,24 @@ layout is the one of release 1.1, equal to it byte for byte.
      - setup WNS, FF
      - hold WNS, FF
    * - func
-     - 13.8 ps
-     - 27.7 ps
-     - 176.8 ps
-     - 14.1 ps
+     - 18.3 ps
+     - 34.0 ps
+     - 194.1 ps
+     - 14.0 ps
    * - shift
-     - 4,492.5 ps
-     - 27.5 ps
-     - 4,693.6 ps
-     - 14.1 ps
+     - 4,556.1 ps
+     - 34.0 ps
+     - 4,732.7 ps
+     - 14.0 ps
    * - shift, ``scan_en`` to the 141 clock gates' ``SE`` pins
-     - 6,476.0 ps
-     - 142.6 ps
-     - 6,676.2 ps
-     - 79.1 ps
+     - 6,430.0 ps
+     - 189.4 ps
+     - 6,659.7 ps
+     - 109.7 ps
 
 No TNS is negative. These slacks come from the flow's own extraction, which
 sign-off replaces with its own (its worst functional setup slack was
-17.3 ps and its worst hold slack 13.0 ps).
+24.1 ps and its worst hold slack 13.4 ps).
 
 The shift mode holds every scan flip-flop in shift by a case value of 1 on
 its ``SE`` pin, found by a query on the scan cells, and leaves ``scan_en``
@@ -218,9 +218,9 @@ cell's default arc, so no rising edge reaches the flip-flops behind the
 gates. Release 1.1's constraints did that, and its read-back found 1,280
 unconstrained endpoints in the shift mode, the miss unit's wait entries and
 what they feed. With ``scan_en`` free, the gates keep their default arc,
-their enables are timed from ``scan_en`` like any input (last row above),
-and the layout is the same as release 1.1's. A top that writes its own
-shift constraints for the block should put the case value on the same pins:
+and their enables are timed from ``scan_en`` like any input (last row
+above). A top that writes its own shift constraints for the block should put
+the case value on the same pins:
 
 .. code-block:: tcl
 
@@ -268,14 +268,14 @@ Clocks
      - mean arrival at the registers, FF
    * - ``clk_core``
      - 943 ps
-     - 282 ps
-     - 173 ps
+     - 262 ps
+     - 159 ps
    * - ``clk_reg``
      - 5 ns
-     - 66 ps
+     - 67 ps
      - 40 ps
 
-The port registers of ``clk_core`` lie within 7.3 ps of the mean arrival.
+The port registers of ``clk_core`` lie within 5.6 ps of the mean arrival.
 The timing models carry these latencies, so the top's tree should balance the
 block's clock pins against its own registers with them. The two clocks are
 asynchronous to each other; the register port crosses with a handshake
@@ -355,15 +355,15 @@ dropped. The two may be asserted in any order or together. At power-up
 Power
 -----
 
-Power on the power-virus window is 70.9 mW at SS: 42.4 mW in the macros,
-5.0 mW in the clock tree and 2.9 mW of leakage. The block's own static drop
-at that power is 12.4 mV (1.96%) on VDD and 10.5 mV (1.67%) on VSS, measured
+Power on the power-virus window is 70.8 mW at SS: 42.3 mW in the macros,
+5.1 mW in the clock tree and 2.8 mW of leakage. The block's own static drop
+at that power is 12.4 mV (1.97%) on VDD and 9.9 mV (1.57%) on VSS, measured
 from its pads; the worst VDD point is the record buffer's supply pin in the
 north-west corner, and the worst VSS point a clock buffer of the west arm at
-(45.8, 140.4) um. The limit of 3% at 1.25 times the virus power holds for
+(91.4, 79.9) um. The limit of 3% at 1.25 times the virus power holds for
 the block and the top together. At the virus power that is 2.4% (15.1 mV),
 of which the block takes at most 12.4 mV, so the top's drop from the bumps
-to the pads must stay under 2.7 mV on VDD and 4.6 mV on VSS at the virus
+to the pads must stay under 2.7 mV on VDD and 5.2 mV on VSS at the virus
 power. Both figures rest on typical-only SRAM models and the specification's
 macro power, which sign-off adds to the macros' Liberty power, so they are
 estimates.
