@@ -64,8 +64,8 @@ drops the obstruction of the pad layer, which the block does not use and on
 which the top lands its bumps. Signal pins lie on their planned edges (Pins
 below), and the supply pins are the M9 strap pieces under each pad.
 
-The netlist contains the scan chains and leaves out the fillers, decap cells
-and the 3,957 physical-only cells, taps (``TAPCELL_ASAP7_75t_L``) among them. None of them has a signal pin,
+The netlist contains the scan chains and leaves out the fillers and the
+3,957 tap cells (``TAPCELL_ASAP7_75t_L``). None of them has a signal pin,
 and the top's timing, simulation and equivalence need none of them. The GDS
 keeps them, so a top LVS run against this netlist must take them as
 physical-only cells.
@@ -215,9 +215,8 @@ free. A case value on ``scan_en`` itself would reach the ``SE`` pins of the
 ``GCLK`` arc under a condition for the falling edge only, and with ``SE``
 constant the read-back's timer takes the conditional arcs and drops the
 cell's default arc, so no rising edge reaches the flip-flops behind the
-gates. Release 1.1's constraints did that, and its read-back found 1,280
-unconstrained endpoints in the shift mode, the miss unit's wait entries and
-what they feed. With ``scan_en`` free, the gates keep their default arc,
+gates, and the 1,280 wait-entry flip-flops of the miss unit and what they
+feed are then unconstrained in the shift mode. With ``scan_en`` free, the gates keep their default arc,
 and their enables are timed from ``scan_en`` like any input (last row
 above). A top that writes its own shift constraints for the block should put
 the case value on the same pins:
@@ -276,8 +275,10 @@ Clocks
      - 40 ps
 
 The port registers of ``clk_core`` lie within 5.6 ps of the mean arrival.
-The timing models carry these latencies, so the top's tree should balance the
-block's clock pins against its own registers with them. The two clocks are
+These arrivals are sign-off's and include the clock port's driving cell of
+the constraints. The timing models give the latency from the clock pin at
+zero input slew (Views, above), and the top's tree should balance
+the block's clock pins against its own registers with those. The two clocks are
 asynchronous to each other; the register port crosses with a handshake
 (interface, Register port). Either clock may run slower than its rated
 period, at any ratio, with each reset held for its minimum in both clocks'
