@@ -25,7 +25,7 @@ out=${PROBE_BUILD:-$root/build/probes/random_start}
 seeds=${SEEDS:-8}
 threads=${PROBE_THREADS:-2}
 gate=${PROBE_GATE:-1}
-tests="allhit allmiss latency virus mixed regport reset_core reset_reg reset_both hazards"
+tests="allhit allmiss latency virus mixed regport inflight reset_core reset_reg reset_both hazards"
 
 mkdir -p "$out"
 rm -rf "$out/obj" "$out"/run_*.log
