@@ -202,13 +202,27 @@ a clock buffer at (91.4, 79.9) um and fell by 0.6 mV.
 Not run
 -------
 
-- DRC was judged on the command's own draw only. Seeds 2 to 5 were not run
-  on this layout.
 - The power-up order of the resets, which the interface note now states, and
   the register-port reset's minimum in core cycles were settled by reading
   the RTL. No test drives a core reset that ends before ``rst_reg_n`` falls.
-- The random-start probe (``tests/probes/random_start.sh``) was not run on
-  this RTL.
+
+DRC draws
+---------
+
+After signoff_8, ``--only drc`` ran on its GDS with seeds 2 to 5, each with
+its own output folder. Every draw passed with no judged marker, and the
+stock markers left unjudged were 89,274, 89,729, 88,917 and 86,708. ``make
+drc-windows`` counted 116 of the die's 580 windows in each of the five
+draws and 279 in all of them together, so 301 windows were checked by none.
+
+Random start
+------------
+
+The random-start probe (``tests/probes/random_start.sh``, outside CI and
+sign-off) ran on this RTL after signoff_8, with the ``inflight`` run added
+to its list: all 88 gated runs passed (11 tests x 8 seeds), and without the
+gate 66 of 88 stopped on miss unit and register port assertions in the
+first clock edges, as they did on the 1.0.1 RTL (60 of 80).
 
 Pictures
 --------
